@@ -26,7 +26,7 @@ package hbsr_pkg;
   localparam int WR_ORDER_DEPTH = 64;
 
   // spine credits and latencies
-  localparam int REQ_CREDITS = 2;
+  localparam int REQ_CREDITS = 1;
   localparam int W_PULL_LATENCY = 3;
 
   // granule code: granule bytes = 256 << code, codes 0 to 4
