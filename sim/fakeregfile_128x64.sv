@@ -11,6 +11,12 @@ module fakeregfile_128x64 (
 );
 
   logic [63:0] mem [0:127];
+  int          port;
+
+  // enables are counted by the testbench through its probe package
+  initial begin
+    port = hbsr_sram_probe_pkg::attach($sformatf("%m"));
+  end
 
   always_ff @(posedge wclk) begin
     if (wen_in) begin
@@ -21,6 +27,12 @@ module fakeregfile_128x64 (
   always_ff @(posedge rclk) begin
     if (ren_in) begin
       rdata_out <= mem[raddr_in];
+    end
+  end
+
+  always @(posedge rclk) begin
+    if (ren_in || wen_in) begin
+      hbsr_sram_probe_pkg::enable(port);
     end
   end
 
