@@ -1,0 +1,58 @@
+BUILD ?= build
+THREADS ?= 4
+FLOW_HOME ?= /opt/orfs/flow
+
+include tools/tools.mk
+include flow/flow.mk
+
+SLOW_LIBS = $(addprefix $(FLOW_HOME)/platforms/asap7/lib/NLDM/, \
+  asap7sc7p5t_AO_LVT_SS_nldm_211120.lib.gz asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz \
+  asap7sc7p5t_OA_LVT_SS_nldm_211120.lib.gz asap7sc7p5t_SIMPLE_LVT_SS_nldm_211120.lib.gz \
+  asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib fakeregfile_128x64.lib)
+
+RTL = rtl/hbsr_pkg.sv $(filter-out rtl/hbsr_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+TOP_RTL = $(wildcard rtl/hydrus_bsr.sv rtl/hbsr_xbar*.sv rtl/hbsr_excl_mon*.sv rtl/hbsr_regs*.sv)
+PORT_RTL = $(filter-out $(TOP_RTL),$(RTL))
+
+PORT = $(BUILD)/hbsr_port
+TOP = $(BUILD)/hydrus_bsr
+
+.DEFAULT_GOAL := synth-port
+.DELETE_ON_ERROR:
+.PHONY: synth-port synth-top eq-port floorplan-port place-port place-top FORCE
+
+synth-port: $(PORT)/synth.v
+synth-top: $(TOP)/synth.v
+eq-port: $(PORT)/eq/pass
+floorplan-port: hbsr_port-floorplan
+place-port: hbsr_port-place
+place-top: hydrus_bsr-place
+
+# a key is rewritten only when the contents of its files or its words change, so stages follow contents, not dates
+key = @mkdir -p $(@D); { echo '$(1)'; sha256sum $(2); } > $@.new; \
+  if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(PORT)/synth.key: FORCE
+	$(call key,$(SYNTH_VERSION) $(SLOW_LIBS),$(PORT_RTL) constraints/hbsr_port*.sdc tools/synth.tcl)
+
+$(PORT)/synth.v: $(PORT)/synth.key
+	@echo synthesis of hbsr_port
+	@$(call synthesize,hbsr_port,$(PORT),constraints/hbsr_port_func.sdc,$(PORT_RTL),)
+
+# the partition enters the top's synthesis as its slow timing view
+TOP_SYNTH_RTL = rtl/hbsr_pkg.sv rtl/hbsr_sync.sv rtl/hbsr_rst_sync.sv $(TOP_RTL)
+
+$(TOP)/synth.key: $(PORT)/hbsr_port_SS.lib FORCE
+	$(call key,$(SYNTH_VERSION) $(SLOW_LIBS),$(TOP_SYNTH_RTL) $(PORT)/hbsr_port_SS.lib constraints/hydrus_bsr*.sdc tools/synth.tcl)
+
+$(TOP)/synth.v: $(TOP)/synth.key
+	@echo synthesis of hydrus_bsr
+	@$(call synthesize,hydrus_bsr,$(TOP),constraints/hydrus_bsr_func.sdc,$(TOP_SYNTH_RTL),,$(PORT)/hbsr_port_SS.lib)
+
+$(PORT)/eq.key: $(PORT)/synth.v FORCE
+	$(call key,$(EQUIV_VERSION) $(EQUIV_GOLDEN_X),$(PORT_RTL) $(PORT)/synth.v tools/equiv.sh)
+
+$(PORT)/eq/pass: $(PORT)/eq.key
+	@echo equivalence of hbsr_port
+	@$(call equivalence,hbsr_port,$(PORT)/eq,$(PORT)/synth.v,$(PORT)/hints,noc_clk,$(PORT_RTL))
+	@touch $@
