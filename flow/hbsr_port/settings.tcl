@@ -1,0 +1,71 @@
+# libraries
+set vt_flavors {L}
+set macro_lefs [list $::env(PLATFORM_DIR)/lef/fakeregfile_128x64.lef]
+set macro_libs [list $::env(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib]
+set supply_nets {VDD VSS}
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* ICG*}
+
+# outline
+# The core holds the cells and macros at the target utilization. Cell area is
+# the netlist's with the scan flops counted, times the growth that taps and
+# repair added at the first placement. The aspect ratio is height over width.
+set utilization 0.56
+set placement_growth 1.04
+set aspect_ratio [expr {112.0 / 84.0}]
+set core_margin 1.08
+set row_height 0.27
+set site_width 0.054
+
+# macros
+set write_buffer_macros {*wr_buf*}
+set reassembly_macros {*rd_reasm*}
+set macro_halo {2.16 1.08}
+set macro_y_grid 2.16
+set channel_limit 10.0
+
+# pins
+set pin_layers {M3 M5}
+set pin_edges {
+  top    0.00 0.50 {s_axi_b* s_axi_aw* s_axi_w*}
+  top    0.50 1.00 {s_axi_r* s_axi_ar*}
+  bottom 0.00 0.44 {spn_aw_* spn_w_*}
+  bottom 0.44 0.56 {cfg_* sts_* noc_rst_n scan_en test_mode scan_in* scan_out*}
+  bottom 0.56 1.00 {spn_r_* spn_ar_* spn_b_* spn_x_*}
+}
+set clock_port noc_clk
+
+# power grid
+set rail_width 0.018
+set core_straps {
+  M5 0.12 0.072 2.16 1.50
+  M6 0.288 0.096 4.32 1.504
+}
+set macro_straps {
+  M5 0.12 0.072 2.16 0.60
+}
+set supply_pin_layer M6
+set sram_grid_halo {2.16 0.54}
+
+# taps
+set tap_cell TAPCELL_ASAP7_75t_L
+set tap_distance 25
+
+# scan
+set scan_enable scan_en
+set scan_flop_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+set scan_exceptions {}
+set scan_chains {
+  {scan_in[0] scan_out[0] noc_clk}
+  {scan_in[1] scan_out[1] noc_clk}
+  {scan_in[2] scan_out[2] noc_clk}
+  {scan_in[3] scan_out[3] noc_clk}
+}
+set scan_chain_head {*_sync.meta*}
+set scan_band 2.16
+set scan_out_buffer BUFx2_ASAP7_75t_L
+
+# placement
+set signal_layers M2-M6
+set clock_layers M4-M6
+set place_density 0.64
+set routing_adjustment 0.25

@@ -1,0 +1,79 @@
+# libraries
+# The register file's view is read only so that the constraints find the cell
+# that they derate. Every instance of it sits inside the partitions.
+set vt_flavors {L}
+set macro_lefs [list $::env(PARTITION_DIR)/hbsr_port.lef]
+set macro_libs [list $::env(PARTITION_DIR)/hbsr_port_CORNER.lib $::env(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib]
+set supply_nets {VDD VSS}
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* ICG*}
+
+# outline
+# Columns from the west: three partitions with plain channels between them,
+# then the column of the channel slices. Rows from the south: edge strip,
+# south partitions, spine, north partitions, edge strip. Partitions sit on a
+# grid that keeps their M3 and M5 pins on the top's tracks.
+set core_margin 1.08
+set row_height 0.27
+set site_width 0.054
+set partition_x_grid 0.432
+set channel_width 10.0
+set east_column 30.0
+set edge_strip 14.04
+set spine_height 90.18
+set north_row {u_port0 u_port1 u_port2}
+set south_row {u_port3 u_port4 u_port5}
+set partition_halo 1.08
+
+# pins
+set vertical_pin_layers {M5 M7}
+set horizontal_pin_layers {M4 M6}
+set side_pins {
+  right 0.75 1.00 {m0_axi_*}
+  right 0.50 0.75 {m1_axi_*}
+  right 0.25 0.50 {m2_axi_*}
+  right 0.00 0.25 {m3_axi_*}
+  left  0.40 0.60 {apb_* noc_clk pclk noc_rst_n presetn scan_en test_mode scan_in* scan_out*}
+}
+
+# power grid
+# M8 and M9 straps repeat every 10 um, so that a strap of each net passes
+# under the middle of every bump of that net on the 50 um grid.
+set rail_width 0.018
+set core_straps {
+  M5 0.12 0.072 2.16 1.50
+  M6 0.288 0.096 4.32 1.504
+  M7 0.544 4.856 10.8 2.0
+}
+set mesh_straps {
+  M8 1.6 3.4 10.0
+  M9 1.6 3.4 10.0
+}
+set cut_pitches {M6 0.078 M8 0.114}
+set bump_pitch 50.0
+set bump_pad 16.0
+set bump_offsets {VDD 25.0 VSS 50.0}
+set source_spacing 4.0
+
+# taps
+set tap_cell TAPCELL_ASAP7_75t_L
+set tap_distance 25
+
+# scan
+set scan_enable scan_en
+set scan_flop_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+set scan_exceptions {}
+set scan_chains {
+  {scan_in[0] scan_out[0] noc_clk}
+  {scan_in[1] scan_out[1] noc_clk}
+  {scan_in[2] scan_out[2] noc_clk}
+  {scan_in[3] scan_out[3] pclk}
+}
+set scan_chain_head {*_sync.meta*}
+set scan_band 2.16
+set scan_out_buffer BUFx2_ASAP7_75t_L
+
+# placement
+set signal_layers M2-M7
+set clock_layers M4-M7
+set place_density 0.60
+set routing_adjustment 0.25
