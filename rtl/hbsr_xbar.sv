@@ -128,6 +128,9 @@ module hbsr_xbar
   logic [CHANNELS-1:0]               aw_allow_lock;
   logic [CHANNELS-1:0]               order_space;
   logic [CHANNELS-1:0][OUT_W-1:0]    writes_out;
+  logic [CHANNELS-1:0][OUT_W-1:0]    writes_out_next;
+  logic [CHANNELS-1:0]               writes_none;
+  logic [CHANNELS-1:0]               writes_full;
   logic [CHANNELS-1:0]               b_done;
   logic [CHANNELS-1:0]               excl_block;
   logic [CHANNELS-1:0][CID_W-1:0]    excl_id;
@@ -248,11 +251,18 @@ module hbsr_xbar
     // writes granted and not yet answered
     assign b_done[c] = m_bvalid[c] & m_bready[c];
 
+    assign writes_out_next[c] = writes_out[c] + OUT_W'(aw_load[c]) - OUT_W'(b_done[c]);
+
+    // the flags are kept as registers so that the grant does not wait on a compare of the count
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         writes_out[c] <= '0;
+        writes_none[c] <= 1'b1;
+        writes_full[c] <= 1'b0;
       end else begin
-        writes_out[c] <= writes_out[c] + OUT_W'(aw_load[c]) - OUT_W'(b_done[c]);
+        writes_out[c] <= writes_out_next[c];
+        writes_none[c] <= writes_out_next[c] == '0;
+        writes_full[c] <= writes_out_next[c] == '1;
       end
     end
 
@@ -290,12 +300,12 @@ module hbsr_xbar
     end
 
     assign slot_mine[c] = excl_slot == {CHAN_W'(c), 1'b0};
-    assign ar_allow_lock[c] = slot_mine[c] && ar_lock_wait_q[c] && writes_out[c] == '0;
+    assign ar_allow_lock[c] = slot_mine[c] && ar_lock_wait_q[c] && writes_none[c];
     assign aw_allow_plain[c] = !ar_lock_wait_q[c]
                              & !excl_block[c]
                              & !(mon_aw_new[c] & mon_aw_lock[c])
                              & order_space[c]
-                             & (writes_out[c] != '1);
+                             & !writes_full[c];
     assign aw_allow_lock[c] = aw_allow_plain[c] & slot_mine[c];
 
     hbsr_xbar_wch #(
