@@ -23,3 +23,59 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after placement"
+
+[[timing.port]]
+name = "scan_*"
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.45]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = "noc_rst_n"
+modes = ["shift"]
+input_ns = [0.0, 2.5]
+driver = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.0]
+output_ns = [0.0, 0.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = "s_axi_*"
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = "spn_*"
+modes = ["func"]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.45]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = "cfg_*"
+modes = ["func"]
+input_ns = [0.0, 0.45]
+driver = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]
+name = "sts_*"
+modes = ["func"]
+output_ns = [0.0, 0.45]
+load_ff = 5

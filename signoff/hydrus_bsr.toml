@@ -22,7 +22,7 @@ model = ["sim/fakeregfile_128x64.sv"]
 name = "hbsr_port"
 lef = "build/hbsr_port/hbsr_port.lef"
 gds = "build/hbsr_port/final.gds"
-lib = { slow = "build/hbsr_port/hbsr_port_slow.lib", typical = "build/hbsr_port/hbsr_port_typical.lib", fast = "build/hbsr_port/hbsr_port_fast.lib" }
+lib = { slow = "build/hbsr_port/hbsr_port_SS.lib", typical = "build/hbsr_port/hbsr_port_TT.lib", fast = "build/hbsr_port/hbsr_port_FF.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }
@@ -35,3 +35,62 @@ scheme = "reset"
 from = ["noc_rst_n", "presetn"]
 modes = ["func"]
 reason = "asynchronous reset pins, each sampled by a two-flop synchronizer in its own domain"
+
+[[timing.port]]
+name = "s*_axi_*"
+modes = ["shift"]
+input_ns = [0.0, 0.470]
+output_ns = [0.0, 0.470]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "m*_axi_*"
+modes = ["shift"]
+input_ns = [0.0, 0.375]
+output_ns = [0.0, 0.375]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = "apb_*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.1]
+output_ns = [0.0, 0.1]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = "*_rst_n"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+driver = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]
+name = "presetn"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+driver = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.0]
+output_ns = [0.0, 0.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
