@@ -131,6 +131,9 @@ module hbsr_xbar
   logic [CHANNELS-1:0][OUT_W-1:0]    writes_out_next;
   logic [CHANNELS-1:0]               writes_none;
   logic [CHANNELS-1:0]               writes_full;
+  logic [CHANNELS-1:0]               aw_sent;
+  logic [CHANNELS-1:0]               writes_up;
+  logic [CHANNELS-1:0]               writes_down;
   logic [CHANNELS-1:0]               b_done;
   logic [CHANNELS-1:0]               excl_block;
   logic [CHANNELS-1:0][CID_W-1:0]    excl_id;
@@ -251,7 +254,21 @@ module hbsr_xbar
     // writes granted and not yet answered
     assign b_done[c] = m_bvalid[c] & m_bready[c];
 
-    assign writes_out_next[c] = writes_out[c] + OUT_W'(aw_load[c]) - OUT_W'(b_done[c]);
+    // writes are counted when the channel takes them, and a granted write that still waits in the output
+    // register is seen from its valid, so awready does not reach the count through the grant
+    assign aw_sent[c] = m_awvalid[c] & m_awready[c];
+    assign writes_up[c] = aw_sent[c] & !b_done[c];
+    assign writes_down[c] = b_done[c] & !aw_sent[c];
+
+    // the sums and compares hang off the count alone, and the port handshakes only select among them
+    always_comb begin
+      writes_out_next[c] = writes_out[c];
+      if (writes_up[c]) begin
+        writes_out_next[c] = writes_out[c] + 1'b1;
+      end else if (writes_down[c]) begin
+        writes_out_next[c] = writes_out[c] - 1'b1;
+      end
+    end
 
     // the flags are kept as registers so that the grant does not wait on a compare of the count
     always_ff @(posedge clk) begin
@@ -261,8 +278,13 @@ module hbsr_xbar
         writes_full[c] <= 1'b0;
       end else begin
         writes_out[c] <= writes_out_next[c];
-        writes_none[c] <= writes_out_next[c] == '0;
-        writes_full[c] <= writes_out_next[c] == '1;
+        if (writes_up[c]) begin
+          writes_none[c] <= 1'b0;
+          writes_full[c] <= writes_out[c] >= OUT_W'(253);
+        end else if (writes_down[c]) begin
+          writes_none[c] <= writes_out[c] == OUT_W'(1);
+          writes_full[c] <= writes_out[c] == '1;
+        end
       end
     end
 
@@ -300,7 +322,7 @@ module hbsr_xbar
     end
 
     assign slot_mine[c] = excl_slot == {CHAN_W'(c), 1'b0};
-    assign ar_allow_lock[c] = slot_mine[c] && ar_lock_wait_q[c] && writes_none[c];
+    assign ar_allow_lock[c] = slot_mine[c] && ar_lock_wait_q[c] && writes_none[c] && !m_awvalid[c];
     assign aw_allow_plain[c] = !ar_lock_wait_q[c]
                              & !excl_block[c]
                              & !(mon_aw_new[c] & mon_aw_lock[c])
