@@ -231,10 +231,19 @@ module hbsr_xbar_wch
     if (fifo_read) begin
       m_wdata <= fifo_data[fifo_rptr];
       m_wstrb <= fifo_strb[fifo_rptr];
-      m_wlast <= fifo_last[fifo_rptr];
     end else if (bypass) begin
       m_wdata <= in_data;
       m_wstrb <= in_strb;
+    end
+  end
+
+  // wlast is a control output, so it is known from reset on
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      m_wlast <= 1'b0;
+    end else if (fifo_read) begin
+      m_wlast <= fifo_last[fifo_rptr];
+    end else if (bypass) begin
       m_wlast <= in_last;
     end
   end
