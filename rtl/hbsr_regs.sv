@@ -16,6 +16,7 @@ module hbsr_regs
   // noc_clk domain
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              presetn,
   output logic              cfg_valid,
   output logic [GRAN_W-1:0] cfg_granule,
   output logic              cfg_drain,
@@ -29,6 +30,10 @@ module hbsr_regs
   // snapshot is answered, which outlast an acknowledge still in the pclk synchronizer
   localparam int DRAIN_GUARD = 8;
   localparam int SNAP_GUARD = 32;
+
+  // noc_clk cycles after presetn rises before a request is taken. They outlast the pclk reset
+  // synchronizer, so that a request seen here never comes from pclk registers that were not yet reset.
+  localparam int APB_GUARD = 40;
   localparam int CNT_W = $clog2(PORTS + 1);
 
   localparam logic [11:0] A_CTRL = 12'h000;
@@ -51,6 +56,11 @@ module hbsr_regs
     P_SEND,
     P_WAIT
   } apb_state_t;
+
+  // apb side seen out of reset
+  logic              apb_up;
+  logic [5:0]        apb_quiet;
+  logic              apb_settled;
 
   // crossing wires
   logic              c_req;
@@ -196,6 +206,26 @@ module hbsr_regs
     end
   end
 
+  // apb side settled, counted from presetn seen high
+  hbsr_sync u_apb_up_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (presetn),
+    .q     (apb_up)
+  );
+
+  assign apb_settled = apb_quiet == 6'(APB_GUARD - 1);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      apb_quiet <= '0;
+    end else if (!apb_up) begin
+      apb_quiet <= '0;
+    end else if (!apb_settled) begin
+      apb_quiet <= apb_quiet + 1'b1;
+    end
+  end
+
   // configuration receiver with the drain point
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -208,7 +238,7 @@ module hbsr_regs
     end else begin
       case (c_state)
         C_IDLE: begin
-          if (c_req_sync) begin
+          if (c_req_sync && apb_settled) begin
             cfg_drain <= 1'b1;
             drain_count <= '0;
             c_state <= C_DRAIN;

@@ -1235,6 +1235,7 @@ module hydrus_bsr
     .pslverr       (apb_pslverr),
     .clk           (noc_clk),
     .rst_n         (noc_rst_sync_n),
+    .presetn       (presetn),
     .cfg_valid     (cfg_valid),
     .cfg_granule   (cfg_granule),
     .cfg_drain     (cfg_drain),
