@@ -58,14 +58,24 @@
     "files": [
       "tb/hbsr_sram_probe_pkg.sv",
       "model/hbsr_ref_pkg.sv",
-      "tb/hbsr_channel_pkg.sv",
       "tb/hbsr_initiator_pkg.sv",
+      "tb/hbsr_channel_pkg.sv",
       "tb/hbsr_tb.sv"
     ],
     "inc": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload +seed=1",
+      "+test=throughput +seed=1",
+      "+test=partial +seed=1",
+      "+test=idle +seed=1",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=errors +seed=3",
+      "+test=exclusive +seed=4",
+      "+test=resets +seed=5",
+      "+test=granule +seed=6",
+      "+test=ordering +seed=7"
     ]
   },
   "spec": "doc/spec.rst",
