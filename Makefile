@@ -3,7 +3,9 @@ THREADS ?= 4
 FLOW_HOME ?= /opt/orfs/flow
 
 include tools/tools.mk
+include tools/simulate.mk
 include flow/flow.mk
+include scripts/checks.mk
 
 SLOW_LIBS = $(addprefix $(FLOW_HOME)/platforms/asap7/lib/NLDM/, \
   asap7sc7p5t_AO_LVT_SS_nldm_211120.lib.gz asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz \
@@ -19,11 +21,12 @@ TOP = $(BUILD)/hydrus_bsr
 
 .DEFAULT_GOAL := synth-port
 .DELETE_ON_ERROR:
-.PHONY: synth-port synth-top eq-port floorplan-port place-port place-top FORCE
+.PHONY: synth-port synth-top eq-port eq-port-placed floorplan-port place-port place-top FORCE
 
 synth-port: $(PORT)/synth.v
 synth-top: $(TOP)/synth.v
 eq-port: $(PORT)/eq/pass
+eq-port-placed: $(PORT)/eq_placed/pass
 floorplan-port: hbsr_port-floorplan
 place-port: hbsr_port-place
 place-top: hydrus_bsr-place
@@ -56,3 +59,17 @@ $(PORT)/eq/pass: $(PORT)/eq.key
 	@echo equivalence of hbsr_port
 	@$(call equivalence,hbsr_port,$(PORT)/eq,$(PORT)/synth.v,$(PORT)/hints,noc_clk,$(PORT_RTL))
 	@touch $@
+
+# the placed, scan-stitched netlist against the rtl
+$(PORT)/eq_placed.key: $(PORT)/placed.def FORCE
+	$(call key,$(EQUIV_VERSION),$(PORT_RTL) $(PORT)/placed.v tools/equiv.sh)
+
+$(PORT)/eq_placed/pass: $(PORT)/eq_placed.key
+	@echo equivalence of the placed hbsr_port
+	@$(call equivalence,hbsr_port,$(PORT)/eq_placed,$(PORT)/placed.v,$(PORT)/hints,noc_clk,$(PORT_RTL))
+	@touch $@
+
+# the checks that every landing runs
+.PHONY: ci
+ci:
+	scripts/ci.sh
