@@ -16,9 +16,11 @@ set width [expr {double([$partition getWidth]) / $micron}]
 set height [expr {double([$partition getHeight]) / $micron}]
 set x_grid $partition_x_grid
 set first_x [expr {ceil($core_margin / $x_grid) * $x_grid}]
+# one pitch for both channels, rounded down so that no channel is wider than the limit
+set pitch [expr {floor(($width + $channel_width) / $x_grid + 1e-9) * $x_grid}]
 set columns {}
 foreach index {0 1 2} {
-  lappend columns [expr {floor(($first_x + $index * ($width + $channel_width)) / $x_grid + 1e-9) * $x_grid}]
+  lappend columns [expr {$first_x + $index * $pitch}]
 }
 set die_width [expr {ceil(([lindex $columns end] + $width + $east_column) / $site_width) * $site_width}]
 set core_height [expr {ceil((2 * ($edge_strip + $height) + $spine_height) / $row_height) * $row_height}]
