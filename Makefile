@@ -73,3 +73,8 @@ $(PORT)/eq_placed/pass: $(PORT)/eq_placed.key
 .PHONY: ci
 ci:
 	scripts/ci.sh
+
+# protocol models, outside the landing checks
+.PHONY: model
+model:
+	$(MAKE) -C formal model
