@@ -1,0 +1,161 @@
+Runs
+====
+
+Every run that decided something, in order. Timing is at the slow corner (SS, 0.63 V, 100 C) with the 5% derates
+and 30 ps of setup uncertainty. Before the clock tree it is read with ideal clocks and placement parasitics, so
+it is an estimate, and hold is not analysed. Overflow is the global router's estimate on the placed design, in
+tracks. DRC is the router's count and needs a routed design. Area is the standard-cell area after placement.
+Synthesis runs give cells instead.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 10 10 12 8 8 6 10 6 14 10
+
+   * - Run
+     - Commit
+     - Level
+     - Stage
+     - WNS ps
+     - TNS ps
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+     - Record
+   * - S1
+     - a22f667
+     - top
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 56,266 cells
+     - r01
+   * - S2
+     - 4e217e7
+     - top
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 41,484 cells
+     - r01
+   * - S3
+     - 01b523b
+     - top
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 35,480 cells
+     - r01
+   * - P1
+     - 8c160de
+     - partition
+     - placement
+     - 0.0
+     - 0.0
+     - n/a
+     - 2
+     - n/a
+     - 5,164 um2 (55.9%)
+     - 
+   * - T1
+     - a22f667
+     - top
+     - placement
+     - -55.6
+     - -939
+     - n/a
+     - 23,097
+     - n/a
+     - 73.3% of rows
+     - r02
+   * - T2
+     - 4e217e7
+     - top
+     - placement
+     - -12.1
+     - -152.6
+     - n/a
+     - 27,324
+     - n/a
+     - 8,498 um2
+     - r02
+   * - T3
+     - 4e217e7
+     - top
+     - placement
+     - -1.8
+     - -1.8
+     - n/a
+     - 1,312
+     - n/a
+     - 7,696 um2
+     - r02
+   * - T4
+     - 01b523b
+     - top
+     - placement
+     - -29.9
+     - -74.8
+     - n/a
+     - 1,955
+     - n/a
+     - 8,114 um2
+     - r03
+   * - T5
+     - 4c11b98
+     - top
+     - placement
+     - 0.0
+     - 0.0
+     - n/a
+     - 590
+     - n/a
+     - 8,120 um2
+     - r03
+   * - T6
+     - b42c735
+     - top
+     - placement
+     - -77.5
+     - -286.3
+     - n/a
+     - 535
+     - n/a
+     - 8,119 um2
+     - r04
+   * - T7
+     - 1e3f59a
+     - top
+     - placement
+     - 0.0
+     - 0.0
+     - n/a
+     - 944
+     - n/a
+     - 8,101 um2
+     - r04
+   * - P2
+     - 1e3f59a
+     - partition
+     - placement
+     - 0.0
+     - 0.0
+     - n/a
+     - 2
+     - n/a
+     - 5,164 um2 (55.9%)
+     - 
+
+Runs T1 to T6 were made from the working tree on top of the commit named, with the change that the record
+describes and that was committed next. T1 used the 70.2 um spine and 20 um east column, T2 as well, T3 onwards the
+90.18 um spine and 30 um column. T6 and T7 differ in the crossbar's write count (commit a05441f onwards) and the
+register block's reset guard. P2 and T7 are the CI run of commit 1e3f59a from a clean checkout.
