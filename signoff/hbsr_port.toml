@@ -79,3 +79,15 @@ name = "sts_*"
 modes = ["func"]
 output_ns = [0.0, 0.45]
 load_ff = 5
+
+[[crossing]]
+scheme = "reset"
+from = ["noc_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset pin, sampled by the partition's two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["noc_rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizer, so the tester drives the reset straight from the pin"

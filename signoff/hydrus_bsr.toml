@@ -34,7 +34,13 @@ reason = "scan flops are swapped in and stitched after placement"
 scheme = "reset"
 from = ["noc_rst_n", "presetn"]
 modes = ["func"]
-reason = "asynchronous reset pins, each sampled by a two-flop synchronizer in its own domain"
+reason = "asynchronous reset pins, each sampled by two-flop synchronizers; presetn also by one in the noc_clk domain that holds off configuration requests"
+
+[[crossing]]
+scheme = "other"
+from = ["noc_rst_n", "presetn"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers, so the tester drives the resets straight from the pins"
 
 [[timing.port]]
 name = "s*_axi_*"
