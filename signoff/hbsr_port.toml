@@ -91,3 +91,9 @@ scheme = "other"
 from = ["noc_rst_n"]
 modes = ["shift"]
 reason = "test_mode bypasses the reset synchronizer, so the tester drives the reset straight from the pin"
+
+# the partition's own bench, which times read beats from the capture at spn_r to s_axi_rvalid
+[[extra_bench]]
+top = "hbsr_port_tb"
+files = ["tb/hbsr_sram_probe_pkg.sv", "model/hbsr_ref_pkg.sv", "tb/hbsr_initiator_pkg.sv", "tb/hbsr_port_tb_spine_pkg.sv", "tb/hbsr_port_tb.sv"]
+plusargs = ["+test=latency +seed=1", "+test=stream +seed=1", "+test=stream +seed=2", "+test=idle +seed=1"]
