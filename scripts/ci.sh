@@ -37,8 +37,8 @@ mkdir -p build/signoff
 # function checks on the sources
 step "hbsr_port design, bench and mutants" \
   signoff_step build/signoff/hbsr_port.ci signoff/hbsr_port.toml --only lock,design,bench,mutants
-step "hydrus_bsr design and bench" \
-  signoff_step build/signoff/hydrus_bsr.ci signoff/hydrus_bsr.toml --only lock,design,bench
+step "hydrus_bsr design, bench and mutants" \
+  signoff_step build/signoff/hydrus_bsr.ci signoff/hydrus_bsr.toml --only lock,design,bench,mutants
 
 # flow through placement, with its own gates on constraints, macros and supplies
 step "hbsr_port synthesis" make synth-port
@@ -50,6 +50,10 @@ step "hbsr_port equivalence of the placed netlist" make eq-port-placed
 step "hbsr_port timing views" make hbsr_port-views
 step "hydrus_bsr synthesis" make synth-top
 step "hydrus_bsr placement" make hydrus_bsr-place
+
+# the project's own checks on the placed netlists, and the bad inputs they must fail
+step "scan shift, four-state, Vt mix and partition checks" make checks
+step "each own check fails its bad input" make checks-selftest
 
 # constraints and taps of every level
 step "hbsr_port early sign-off" \
