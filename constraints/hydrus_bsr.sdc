@@ -129,6 +129,11 @@ if {$sdc_mode eq "shift"} {
   set_input_delay {*}$noc -min 0 [get_ports noc_rst_n]
   set_input_delay {*}$apb_clock -max $scan_budget [get_ports presetn]
   set_input_delay {*}$apb_clock -min 0 [get_ports presetn]
+  # test_mode bypasses only the reset synchronizers, so presetn still reaches the noc_clk synchronizer that holds
+  # off configuration requests, asynchronously, as in func
+  set_max_delay 10000 -ignore_clock_latency -from [get_ports presetn] -to [get_clocks noc_clk]
+  # asynchronous pin into a synchronizer, as above
+  set_false_path -hold -from [get_ports presetn] -to [get_clocks noc_clk]
 } else {
   set_input_delay -clock noc_clk 0 [get_ports noc_rst_n]
   set_input_delay -clock pclk 0 [get_ports presetn]
@@ -140,7 +145,8 @@ if {$sdc_mode eq "shift"} {
   set_max_delay 943 -ignore_clock_latency -from [get_ports noc_rst_n]
   # asynchronous reset pin, as above
   set_false_path -hold -from [get_ports noc_rst_n]
-  # presetn is asynchronous and reaches only the first stage of the pclk reset synchronizer, within one pclk period
+  # presetn is asynchronous and reaches only first stages: the pclk reset synchronizer's, and the noc_clk
+  # synchronizer's that holds off configuration requests. One pclk period bounds both.
   set_max_delay 10000 -ignore_clock_latency -from [get_ports presetn]
   # asynchronous reset pin, as above
   set_false_path -hold -from [get_ports presetn]
