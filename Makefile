@@ -78,3 +78,12 @@ ci:
 .PHONY: model
 model:
 	$(MAKE) -C formal model
+
+# every level from synthesis to GDS, then the sign-off command and the project's own checks on the final layouts
+.PHONY: signoff
+signoff: hbsr_port-final hydrus_bsr-final
+	status=0; \
+	signoff run signoff/hbsr_port.toml --out build/signoff/hbsr_port || status=1; \
+	signoff run signoff/hydrus_bsr.toml --out build/signoff/hydrus_bsr || status=1; \
+	$(MAKE) checks CHECK_STAGE=final || status=1; \
+	exit $$status

@@ -79,3 +79,71 @@ floorplan-check-selftest: $(PORT_DIR)/placed.def
 	else \
 	  echo "floorplan check failed, but not on the moved pin:"; cat $(PORT_DIR)/pin_on_west_edge.log; exit 1; \
 	fi
+
+# partition, clock tree to GDS
+# Each stage saves its database and starts from the one before, so make redoes only the stages behind a change.
+.PHONY: hbsr_port-cts hbsr_port-grt hbsr_port-route hbsr_port-final
+PORT_FINAL = $(PORT_DIR)/final
+PORT_GDS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds
+KLAYOUT ?= klayout
+GDS_EMPTY_CELLS = fakeregfile_.*
+
+# $(call gds,DEF,GDS,TOP,LEFS,CELL GDS,LOG)
+gds = $(KLAYOUT) -zz -rd def_in=$(abspath $(1)) -rd out=$(abspath $(2)) -rd top=$(3) -rd lefs='$(4)' -rd gds='$(5)' \
+  -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd empty='$(GDS_EMPTY_CELLS)' -r flow/common/gds_merge.py > $(6) 2>&1 \
+  || { tail -20 $(6); exit 1; }
+
+hbsr_port-cts: $(PORT_DIR)/cts.odb
+hbsr_port-grt: $(PORT_DIR)/grt.odb
+hbsr_port-route: $(PORT_DIR)/route.odb
+hbsr_port-final: $(PORT_DIR)/final.gds $(PORT_DIR)/final.def $(PORT_FINAL)/hbsr_port.lef \
+  $(foreach corner,$(VIEW_CORNERS),$(PORT_FINAL)/hbsr_port_$(corner).lib)
+
+$(PORT_DIR)/cts.odb: $(PORT_DIR)/placed.def constraints/hbsr_port.sdc constraints/hbsr_port_shift.sdc flow/hbsr_port/cts.tcl $(PORT_SCRIPTS)
+	$(call layout,flow/hbsr_port/cts.tcl,$(PORT_DIR),$(PORT_DIR)/synth.v,constraints/hbsr_port.sdc,cts)
+
+$(PORT_DIR)/grt.odb: $(PORT_DIR)/cts.odb flow/hbsr_port/grt.tcl
+	$(call layout,flow/hbsr_port/grt.tcl,$(PORT_DIR),$(PORT_DIR)/synth.v,constraints/hbsr_port.sdc,grt)
+
+$(PORT_DIR)/route.odb: $(PORT_DIR)/grt.odb flow/hbsr_port/route.tcl
+	$(call layout,flow/hbsr_port/route.tcl,$(PORT_DIR),$(PORT_DIR)/synth.v,constraints/hbsr_port.sdc,route)
+
+$(PORT_DIR)/final.def: $(PORT_DIR)/route.odb flow/hbsr_port/final.tcl
+	$(call layout,flow/hbsr_port/final.tcl,$(PORT_DIR),$(PORT_DIR)/synth.v,constraints/hbsr_port.sdc,final)
+
+$(PORT_DIR)/final.gds: $(PORT_DIR)/final.def flow/common/gds_merge.py
+	@$(call gds,$<,$@,hbsr_port,$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PORT_LEFS),$(PORT_GDS),$(PORT_DIR)/gds.log)
+
+$(PORT_FINAL)/hbsr_port.lef: $(PORT_DIR)/final.def flow/hbsr_port/final_abstract.tcl
+	$(call layout,flow/hbsr_port/final_abstract.tcl,$(PORT_DIR),$(PORT_DIR)/synth.v,constraints/hbsr_port_views.sdc,final_abstract)
+
+# one corner a session
+$(PORT_FINAL)/hbsr_port_%.lib: $(PORT_DIR)/final.def constraints/hbsr_port_views.sdc flow/hbsr_port/final_views.tcl
+	$(call layout,flow/hbsr_port/final_views.tcl,$(PORT_DIR),$(PORT_DIR)/synth.v,constraints/hbsr_port_views.sdc,final_views_$*,CORNER=$*)
+
+# top, clock tree to GDS, against the routed partition's abstract and views
+.PHONY: hydrus_bsr-cts hydrus_bsr-grt hydrus_bsr-route hydrus_bsr-final
+PORT_FINAL_VIEWS = $(PORT_FINAL)/hbsr_port.lef $(foreach corner,$(VIEW_CORNERS),$(PORT_FINAL)/hbsr_port_$(corner).lib)
+TOP_STAGE_VARIABLES = PARTITION_DIR=$(abspath $(PORT_FINAL))
+TOP_FINAL_LEFS = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(abspath $(PORT_FINAL))/hbsr_port.lef
+
+hydrus_bsr-cts: $(TOP_DIR)/cts.odb
+hydrus_bsr-grt: $(TOP_DIR)/grt.odb
+hydrus_bsr-route: $(TOP_DIR)/route.odb
+hydrus_bsr-final: $(TOP_DIR)/final.gds $(TOP_DIR)/final.def
+
+$(TOP_DIR)/cts.odb: $(TOP_DIR)/placed.def $(PORT_FINAL_VIEWS) constraints/hydrus_bsr.sdc constraints/hydrus_bsr_shift.sdc \
+    flow/hydrus_bsr/cts.tcl $(TOP_SCRIPTS)
+	$(call layout,flow/hydrus_bsr/cts.tcl,$(TOP_DIR),$(TOP_DIR)/synth.v,constraints/hydrus_bsr.sdc,cts,$(TOP_STAGE_VARIABLES))
+
+$(TOP_DIR)/grt.odb: $(TOP_DIR)/cts.odb flow/hydrus_bsr/grt.tcl
+	$(call layout,flow/hydrus_bsr/grt.tcl,$(TOP_DIR),$(TOP_DIR)/synth.v,constraints/hydrus_bsr.sdc,grt,$(TOP_STAGE_VARIABLES))
+
+$(TOP_DIR)/route.odb: $(TOP_DIR)/grt.odb flow/hydrus_bsr/route.tcl
+	$(call layout,flow/hydrus_bsr/route.tcl,$(TOP_DIR),$(TOP_DIR)/synth.v,constraints/hydrus_bsr.sdc,route,$(TOP_STAGE_VARIABLES))
+
+$(TOP_DIR)/final.def: $(TOP_DIR)/route.odb flow/hydrus_bsr/final.tcl
+	$(call layout,flow/hydrus_bsr/final.tcl,$(TOP_DIR),$(TOP_DIR)/synth.v,constraints/hydrus_bsr.sdc,final,$(TOP_STAGE_VARIABLES))
+
+$(TOP_DIR)/final.gds: $(TOP_DIR)/final.def $(PORT_DIR)/final.gds flow/common/gds_merge.py
+	@$(call gds,$<,$@,hydrus_bsr,$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(TOP_FINAL_LEFS),$(PORT_GDS) $(abspath $(PORT_DIR))/final.gds,$(TOP_DIR)/gds.log)

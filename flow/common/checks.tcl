@@ -162,3 +162,26 @@ proc report_figures {} {
 proc report_run_time {} {
   puts [format "figures: run time %.1f s" [expr {([clock milliseconds] - $::stage_started) / 1000.0}]]
 }
+
+# worst setup and hold slack and setup TNS of each corner
+proc report_corner_slacks {} {
+  foreach corner [lmap scene [sta::scenes] { $scene name }] {
+    set line "corner $corner:"
+    foreach side {max min} {
+      set worst ""
+      set total 0.0
+      foreach path [find_timing_paths -path_delay $side -group_path_count 100000 -endpoint_path_count 1 -slack_max 0 -corner $corner] {
+        set slack [get_property $path slack]
+        set total [expr {$total + $slack}]
+      }
+      foreach path [find_timing_paths -path_delay $side -corner $corner] {
+        set slack [get_property $path slack]
+        if {$worst eq "" || $slack < $worst} {
+          set worst $slack
+        }
+      }
+      append line [format " %s worst %.1f total %.1f" [expr {$side eq "max" ? "setup" : "hold"}] $worst $total]
+    }
+    puts $line
+  }
+}

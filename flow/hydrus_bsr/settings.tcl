@@ -77,3 +77,24 @@ set signal_layers M2-M7
 set clock_layers M4-M7
 set place_density 0.60
 set routing_adjustment 0.25
+
+# clock tree
+set clock_wire_layer M5
+set clock_max_slew 50
+set clock_max_skew 30
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set balance_corner slow
+set balance_buffer BUFx4_ASAP7_75t_L
+set port_buffer BUFx2_ASAP7_75t_L
+
+# timing repair
+set setup_margin 10
+set hold_margin 6
+set other_modes {shift hydrus_bsr_shift.sdc}
+
+# routing
+# M1 is left to pin access, since signal wires on M1 over a cell's own V0 broke V0.M1.AUX.3
+set route_bottom_layer M2
+set route_top_layer M7
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

@@ -1,0 +1,31 @@
+set flow $::env(FLOW_DIR)
+set out $::env(OUT_DIR)
+source $flow/common/corners.tcl
+source $flow/common/checks.tcl
+
+read_db $out/route.odb
+set ::clock_tree_built 1
+set_mode layout
+read_sdc_strict $::env(SDC)
+add_modes $other_modes
+
+# the database and DEF first, since extraction drops the router's patches
+write_db $out/final.odb
+write_def $out/final.def
+write_verilog $out/final.v
+
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $out/final.spef
+read_spef $out/final.spef
+report_clock_skew
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
+  -fields {slew capacitance fanout} -digits 1 > $out/final_timing.rpt
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded \
+  -fields {slew capacitance fanout} -digits 1 >> $out/final_timing.rpt
+report_checks -path_delay max -digits 1
+report_checks -path_delay min -digits 1
+report_corner_slacks
+report_wns -digits 1
+report_tns -digits 1
+report_worst_slack -min -digits 1
+report_run_time

@@ -1,0 +1,30 @@
+set flow $::env(FLOW_DIR)
+set out $::env(OUT_DIR)
+source $flow/hbsr_port/settings.tcl
+source $flow/common/corners.tcl
+source $flow/common/checks.tcl
+
+read_db $out/grt.odb
+set ::clock_tree_built 1
+set_mode layout
+read_sdc_strict $::env(SDC)
+add_modes $other_modes
+source $platform/setRC.tcl
+
+detailed_route -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer \
+  -output_drc $out/route_drc.rpt
+set antenna_faults [check_antennas -report_file $out/route_antenna.rpt]
+if {$antenna_faults} {
+  error "$antenna_faults antenna violations after detailed routing"
+}
+
+# fill
+# Plain fillers only: they carry nothing but the rails, so they cannot break spacing to the routed wires.
+filler_placement $fill_cells
+global_connect
+check_placement
+check_supplies $supply_nets routed
+
+report_figures
+report_run_time
+write_db $out/route.odb

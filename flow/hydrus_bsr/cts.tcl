@@ -1,0 +1,75 @@
+set flow $::env(FLOW_DIR)
+set out $::env(OUT_DIR)
+source $flow/hydrus_bsr/settings.tcl
+source $flow/common/corners.tcl
+source $flow/common/checks.tcl
+source $flow/common/clock_tree.tcl
+
+read_db $out/placed.odb
+set_mode layout
+read_sdc_strict $::env(SDC)
+set_dont_use $dont_use
+source $platform/setRC.tcl
+set_wire_rc -clock -layer $clock_wire_layer
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# a buffer at every port
+buffer_ports -buffer_cell $port_buffer
+detailed_placement
+
+# tree
+# The tree builder reaches the partitions' clock pins early by the latest
+# register of their views, which leaves their mean register some 60 ps ahead
+# of the top's. Delay cells in front of the pins then take that up.
+clock_tree_synthesis -max_slew $clock_max_slew -max_skew $clock_max_skew -buf_list $clock_buffers -root_buf $clock_root_buffer
+set_propagated_clock [all_clocks]
+
+# the partitions' registers onto the mean of the top's
+set ::clock_tree_built 1
+set channel [open $::env(PARTITION_DIR)/hbsr_port_[dict get $repair_corners $balance_corner].latency]
+set partition_latency [string trim [read $channel]]
+close $channel
+balance_blocks [ord::get_db_block] noc_clk noc_clk $partition_latency $balance_corner $balance_buffer
+detailed_placement
+
+estimate_parasitics -placement
+report_clock_skew
+report_clock_latency -include_internal_latency
+
+# constraints again, now against the tree
+set ::clock_tree_built 1
+read_sdc_strict $::env(SDC)
+# Inputs that reach no cell (unused APB write data bits) are listed as
+# unconstrained once their delay has a reference pin; they carry no path.
+set unloaded {}
+foreach port [[ord::get_db_block] getBTerms] {
+  if {[$port getIoType] eq "INPUT" && [llength [[$port getNet] getITerms]] == 0} {
+    lappend unloaded [string map {[ \\[ ] \\]} [$port getName]]
+  }
+}
+check_constraints $out/cts_check_setup.rpt $unloaded
+add_modes $other_modes
+
+# repair at the slow and the fast corner together
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40
+detailed_placement
+check_placement
+global_connect
+check_supplies $supply_nets placed
+
+estimate_parasitics -placement
+report_clock_skew
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
+  -fields {slew capacitance fanout} -digits 1 > $out/cts_timing.rpt
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded \
+  -fields {slew capacitance fanout} -digits 1 >> $out/cts_timing.rpt
+report_checks -path_delay max -digits 1
+report_checks -path_delay min -digits 1
+report_corner_slacks
+report_figures
+report_run_time
+
+write_db $out/cts.odb

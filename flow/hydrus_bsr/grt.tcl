@@ -1,0 +1,3 @@
+set flow $::env(FLOW_DIR)
+source $flow/hydrus_bsr/settings.tcl
+source $flow/common/grt.tcl
