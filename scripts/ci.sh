@@ -59,7 +59,7 @@ step "each own check fails its bad input" make checks-selftest
 step "hbsr_port early sign-off" \
   signoff_step build/signoff/hbsr_port.early signoff/hbsr_port.toml --early build/hbsr_port/placed.def
 step "hydrus_bsr early sign-off" \
-  signoff_step build/signoff/hydrus_bsr.early signoff/hydrus_bsr.toml --early build/hydrus_bsr/placed.def
+  signoff_step build/signoff/hydrus_bsr.early signoff/hydrus_bsr.toml -D partition=build/hbsr_port --early build/hydrus_bsr/placed.def
 
 for name in "${failures[@]}"; do
   echo "failed: $name"

@@ -1,5 +1,9 @@
-include = "signoff/hydrus_bsr.limits.toml"
+include = ["signoff/hydrus_bsr.limits.toml", "signoff/hydrus_bsr_power.toml"]
 design = "designs/hydrus_bsr.json"
+
+# the routed partition's views; the landing checks point it at the placed ones
+[vars]
+partition = "build/hbsr_port/final"
 
 [files]
 synth = "build/hydrus_bsr/synth.v"
@@ -20,9 +24,9 @@ model = ["sim/fakeregfile_128x64.sv"]
 
 [[macro]]
 name = "hbsr_port"
-lef = "build/hbsr_port/hbsr_port.lef"
+lef = "$partition/hbsr_port.lef"
 gds = "build/hbsr_port/final.gds"
-lib = { slow = "build/hbsr_port/hbsr_port_SS.lib", typical = "build/hbsr_port/hbsr_port_TT.lib", fast = "build/hbsr_port/hbsr_port_FF.lib" }
+lib = { slow = "$partition/hbsr_port_SS.lib", typical = "$partition/hbsr_port_TT.lib", fast = "$partition/hbsr_port_FF.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }
@@ -100,3 +104,13 @@ input_ns = [0.0, 0.0]
 output_ns = [0.0, 0.0]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5
+
+[[allow]]
+what = "constant_output"
+names = ["m*_axi_arlen[4]", "m*_axi_arlen[5]", "m*_axi_arlen[6]", "m*_axi_arlen[7]", "m*_axi_awlen[4]", "m*_axi_awlen[5]", "m*_axi_awlen[6]", "m*_axi_awlen[7]"]
+reason = "AXI4 length fields of the channel ports; a piece is at most 16 beats, so the upper four bits are 0"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_pwdata[3]", "apb_pwdata[4]", "apb_pwdata[5]", "apb_pwdata[6]", "apb_pwdata[7]", "apb_pwdata[8]", "apb_pwdata[9]", "apb_pwdata[10]", "apb_pwdata[11]", "apb_pwdata[12]", "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "the only writable register, CTRL, holds three bits"
