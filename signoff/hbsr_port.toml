@@ -86,11 +86,6 @@ from = ["noc_rst_n"]
 modes = ["func"]
 reason = "asynchronous reset pin, sampled by the partition's two-flop reset synchronizer"
 
-[[crossing]]
-scheme = "other"
-from = ["noc_rst_n"]
-modes = ["shift"]
-reason = "test_mode bypasses the reset synchronizer, so the tester drives the reset straight from the pin"
 
 # the partition's own bench, which times read beats from the capture at spn_r to s_axi_rvalid
 [[extra_bench]]

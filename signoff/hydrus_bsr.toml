@@ -40,11 +40,6 @@ from = ["noc_rst_n", "presetn"]
 modes = ["func"]
 reason = "asynchronous reset pins, each sampled by two-flop synchronizers; presetn also by one in the noc_clk domain that holds off configuration requests"
 
-[[crossing]]
-scheme = "other"
-from = ["noc_rst_n", "presetn"]
-modes = ["shift"]
-reason = "test_mode bypasses the reset synchronizers, so the tester drives the resets straight from the pins"
 
 [[timing.port]]
 name = "s*_axi_*"
