@@ -147,3 +147,14 @@ $(TOP_DIR)/final.def: $(TOP_DIR)/route.odb flow/hydrus_bsr/final.tcl
 
 $(TOP_DIR)/final.gds: $(TOP_DIR)/final.def $(PORT_DIR)/final.gds flow/common/gds_merge.py
 	@$(call gds,$<,$@,hydrus_bsr,$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(TOP_FINAL_LEFS),$(PORT_GDS) $(abspath $(PORT_DIR))/final.gds,$(TOP_DIR)/gds.log)
+
+# pictures of the routed levels
+.PHONY: hbsr_port-routed-picture hydrus_bsr-routed-picture
+hbsr_port-routed-picture: runs/hbsr_port_routed.png
+hydrus_bsr-routed-picture: runs/hydrus_bsr_routed.png
+
+runs/hbsr_port_routed.png: $(PORT_DIR)/final.def flow/common/picture.tcl
+	$(call picture,$<,$@,$(PORT_LEFS),M2 M3 M4 M5 M6,hidden,1200)
+
+runs/hydrus_bsr_routed.png: $(TOP_DIR)/final.def flow/common/picture.tcl
+	$(call picture,$<,$@,$(TOP_LEFS),M2 M3 M4 M5 M6 M7,hidden,2400)

@@ -154,8 +154,88 @@ Synthesis runs give cells instead.
      - n/a
      - 5,164 um2 (55.9%)
      - 
+   * - P3
+     - b30c841 (flow in working tree)
+     - partition
+     - whole sign-off
+     - +51.9
+     - 0
+     - -47.3 (shift)
+     - 0
+     - 0
+     - 5,958 um2
+     - r05
+   * - P4
+     - b30c841 (flow in working tree)
+     - partition
+     - whole sign-off
+     - +48.5
+     - 0
+     - +5.9
+     - 0
+     - 0
+     - 5,958 um2
+     - r05
+   * - P5
+     - eb334b6, configuration 26f86c3
+     - partition
+     - whole sign-off, PASS
+     - +48.5
+     - 0
+     - +5.9
+     - 0
+     - 0
+     - 5,958 um2 (62.6%)
+     - r05
+   * - T8
+     - b30c841 (flow in working tree)
+     - top
+     - whole sign-off
+     - -15.1
+     - -33
+     - +4.9 (shift -17.4)
+     - n/a
+     - 2
+     - 73,487 cells
+     - r06
+   * - T9
+     - ffcf3a3 (flow in working tree)
+     - top
+     - partial sign-off
+     - -3.8
+     - -11.8
+     - +9.1
+     - 0
+     - not run
+     - 
+     - r06
+   * - T10
+     - eb334b6
+     - top
+     - partial sign-off
+     - -1.9
+     - -2.7
+     - met
+     - not run
+     - not run
+     - 
+     - r06
+   * - C2
+     - eb334b6
+     - both
+     - CI from a clean checkout
+     - 0.0 / 0.0
+     - 0 / 0
+     - n/a
+     - 2 / 944
+     - n/a
+     - 35,641 top cells
+     - this table
 
 Runs T1 to T6 were made from the working tree on top of the commit named, with the change that the record
 describes and that was committed next. T1 used the 70.2 um spine and 20 um east column, T2 as well, T3 onwards the
 90.18 um spine and 30 um column. T6 and T7 differ in the crossbar's write count (commit a05441f onwards) and the
-register block's reset guard. P2 and T7 are the CI run of commit 1e3f59a from a clean checkout.
+register block's reset guard. P2 and T7 are the CI run of commit 1e3f59a from a clean checkout. C2 is the CI run of commit eb334b6 from a clean
+checkout (15 steps passed, 20 minutes); its placement figures are the partition's and the top's. From P3 on, slack
+is from the sign-off command on extracted parasitics with propagated clocks, hold at FF unless marked, and
+overflow is the router's violation count after detailed routing.
