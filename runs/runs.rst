@@ -231,6 +231,17 @@ Synthesis runs give cells instead.
      - n/a
      - 35,641 top cells
      - this table
+   * - C3
+     - 974d20d
+     - both
+     - CI from a clean checkout
+     - 0.0 / 0.0
+     - 0 / 0
+     - n/a
+     - 2 / 944
+     - n/a
+     - 35,641 top cells
+     - this table
 
 Runs T1 to T6 were made from the working tree on top of the commit named, with the change that the record
 describes and that was committed next. T1 used the 70.2 um spine and 20 um east column, T2 as well, T3 onwards the
@@ -238,4 +249,5 @@ describes and that was committed next. T1 used the 70.2 um spine and 20 um east 
 register block's reset guard. P2 and T7 are the CI run of commit 1e3f59a from a clean checkout. C2 is the CI run of commit eb334b6 from a clean
 checkout (15 steps passed, 20 minutes); its placement figures are the partition's and the top's. From P3 on, slack
 is from the sign-off command on extracted parasitics with propagated clocks, hold at FF unless marked, and
-overflow is the router's violation count after detailed routing.
+overflow is the router's violation count after detailed routing. C3 is the CI run of commit 974d20d with the
+locked limits beside the checkout (15 steps passed, 17 minutes).
