@@ -33,10 +33,13 @@ foreach cell [get_cells -filter "is_hierarchical == 1" *] {
   dict set units [get_full_name $cell] [get_property $cell ref_name]
 }
 
-# instantiated clock gates stay as written
+# instantiated clock gates and reset bypass selects stay as written
 set gates [get_cells -quiet -hierarchical u_icg]
 puts "instantiated clock gates: [lmap cell $gates {get_full_name $cell}]"
 set_dont_touch $gates
+set bypasses [get_cells -quiet -hierarchical u_bypass]
+puts "instantiated reset bypass selects: [lmap cell $bypasses {get_full_name $cell}]"
+set_dont_touch $bypasses
 
 read_sdc -read_dir /opt/signoff $env(SYNTH_SDC)
 
