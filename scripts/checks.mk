@@ -52,7 +52,7 @@ scan-shift-selftest: $(PORT_NETLIST) $(PORT_LAYOUT) $(GATE_MODELS)
 	  $(call scan_shift,scan_se_low,$(CHECKS_DIR)/scan_se_low.v,hbsr_port,4,noc_clk))
 
 # no unknown control output after reset, on the rtl
-RTL_MODELS = tb/hbsr_sram_probe_pkg.sv sim/fakeregfile_128x64.sv sim/ICGx1_ASAP7_75t_L.sv
+RTL_MODELS = tb/hbsr_sram_probe_pkg.sv sim/fakeregfile_128x64.sv sim/ICGx1_ASAP7_75t_L.sv sim/AO22x1_ASAP7_75t_L.sv
 CONTROL_OUTPUTS = '*valid' '*ready' '*last'
 
 # $(call xcheck,NAME,DESIGN,RESETS,OUTPUTS[,REPLACED FILES])
