@@ -122,7 +122,7 @@ $(PORT_FINAL)/hbsr_port_%.lib: $(PORT_DIR)/final.def constraints/hbsr_port_views
 	$(call layout,flow/hbsr_port/final_views.tcl,$(PORT_DIR),$(PORT_DIR)/synth.v,constraints/hbsr_port_views.sdc,final_views_$*,CORNER=$*)
 
 # top, clock tree to GDS, against the routed partition's abstract and views
-.PHONY: hydrus_bsr-cts hydrus_bsr-grt hydrus_bsr-route hydrus_bsr-final
+.PHONY: hydrus_bsr-cts hydrus_bsr-grt hydrus_bsr-route hydrus_bsr-eco hydrus_bsr-final
 PORT_FINAL_VIEWS = $(PORT_FINAL)/hbsr_port.lef $(foreach corner,$(VIEW_CORNERS),$(PORT_FINAL)/hbsr_port_$(corner).lib)
 TOP_STAGE_VARIABLES = PARTITION_DIR=$(abspath $(PORT_FINAL))
 TOP_FINAL_LEFS = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(abspath $(PORT_FINAL))/hbsr_port.lef
@@ -130,6 +130,7 @@ TOP_FINAL_LEFS = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(abspath $
 hydrus_bsr-cts: $(TOP_DIR)/cts.odb
 hydrus_bsr-grt: $(TOP_DIR)/grt.odb
 hydrus_bsr-route: $(TOP_DIR)/route.odb
+hydrus_bsr-eco: $(TOP_DIR)/eco.odb
 hydrus_bsr-final: $(TOP_DIR)/final.gds $(TOP_DIR)/final.def
 
 $(TOP_DIR)/cts.odb: $(TOP_DIR)/placed.def $(PORT_FINAL_VIEWS) constraints/hydrus_bsr.sdc constraints/hydrus_bsr_shift.sdc \
@@ -142,7 +143,11 @@ $(TOP_DIR)/grt.odb: $(TOP_DIR)/cts.odb flow/hydrus_bsr/grt.tcl
 $(TOP_DIR)/route.odb: $(TOP_DIR)/grt.odb flow/hydrus_bsr/route.tcl
 	$(call layout,flow/hydrus_bsr/route.tcl,$(TOP_DIR),$(TOP_DIR)/synth.v,constraints/hydrus_bsr.sdc,route,$(TOP_STAGE_VARIABLES))
 
-$(TOP_DIR)/final.def: $(TOP_DIR)/route.odb flow/hydrus_bsr/final.tcl
+# setup and hold again on the extracted routes
+$(TOP_DIR)/eco.odb: $(TOP_DIR)/route.odb flow/hydrus_bsr/eco.tcl
+	$(call layout,flow/hydrus_bsr/eco.tcl,$(TOP_DIR),$(TOP_DIR)/synth.v,constraints/hydrus_bsr.sdc,eco,$(TOP_STAGE_VARIABLES))
+
+$(TOP_DIR)/final.def: $(TOP_DIR)/eco.odb flow/hydrus_bsr/final.tcl
 	$(call layout,flow/hydrus_bsr/final.tcl,$(TOP_DIR),$(TOP_DIR)/synth.v,constraints/hydrus_bsr.sdc,final,$(TOP_STAGE_VARIABLES))
 
 $(TOP_DIR)/final.gds: $(TOP_DIR)/final.def $(PORT_DIR)/final.gds flow/common/gds_merge.py

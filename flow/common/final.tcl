@@ -3,7 +3,11 @@ set out $::env(OUT_DIR)
 source $flow/common/corners.tcl
 source $flow/common/checks.tcl
 
-read_db $out/route.odb
+# the last routed stage: route, or the repair after it where a level has one
+if {![info exists final_source]} {
+  set final_source route
+}
+read_db $out/$final_source.odb
 set ::clock_tree_built 1
 set_mode layout
 read_sdc_strict $::env(SDC)

@@ -92,6 +92,7 @@ set port_buffer BUFx2_ASAP7_75t_L
 set setup_margin 10
 set hold_margin 6
 set other_modes {shift hydrus_bsr_shift.sdc}
+set eco_setup_margin 10
 
 # routing
 # M1 is left to pin access, since signal wires on M1 over a cell's own V0 broke V0.M1.AUX.3
