@@ -35,10 +35,34 @@ stage = "layout"
 reason = "scan flops are swapped in and stitched after placement"
 
 [[crossing]]
+scheme = "other"
+from = ["noc_rst_n"]
+to = ["u_port*"]
+modes = ["func"]
+reason = "each partition samples noc_rst_n in its own two-flop reset synchronizer, which the partition's own sign-off run judges"
+
+[[crossing]]
 scheme = "reset"
 from = ["noc_rst_n", "presetn"]
 modes = ["func"]
 reason = "asynchronous reset pins, each sampled by two-flop synchronizers; presetn also by one in the noc_clk domain that holds off configuration requests"
+
+# register block, four-phase handshakes between pclk and noc_clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.c_req", "u_regs.c_ack", "u_regs.s_req", "u_regs.s_ack"]
+reason = "request and acknowledge of the configuration and status handshakes, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.c_data"]
+to = ["u_regs.c_pend"]
+reason = "configuration word, held from the request until the acknowledge falls, loaded on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.hold_valid", "u_regs.hold_granule", "u_regs.hold_busy", "u_regs.hold_idle", "u_regs.hold_err", "u_regs.hold_rd", "u_regs.hold_wr"]
+reason = "status words, held from the acknowledge until the request falls, read on the synchronized acknowledge"
 
 
 [[timing.port]]
