@@ -280,7 +280,7 @@ The configuration handshake runs at a drain point. The noc side raises ``cfg_dra
 Resets
 ------
 
-``noc_rst_n`` and ``presetn`` are asynchronous and active low. Each is synchronized in its own domain by ``hbsr_rst_sync``, a two-flop synchronizer that samples the pin like data, because no ASAP7 scan flop has an asynchronous reset. There is one ``noc_rst_n`` synchronizer in every partition and one in the spine, and one ``presetn`` synchronizer in the spine for ``hbsr_regs``. Logic behind the synchronizers uses synchronous reset. ``test_mode`` bypasses the synchronizers so that the tester drives reset straight from the pin.
+``noc_rst_n`` and ``presetn`` are asynchronous and active low. Each is synchronized in its own domain by ``hbsr_rst_sync``, a two-flop synchronizer that samples the pin like data, because no ASAP7 scan flop has an asynchronous reset. There is one ``noc_rst_n`` synchronizer in every partition and one in the spine, and one ``presetn`` synchronizer in the spine for ``hbsr_regs``. Logic behind the synchronizers uses synchronous reset. ``test_mode`` bypasses the synchronizers so that the tester drives reset straight from the pin. The bypass select is an instantiated AND-OR cell (AO22) that synthesis keeps, because a mux mapped with its consensus term would let the raw reset reach the registers while ``test_mode`` is low.
 
 .. list-table::
    :header-rows: 1
@@ -334,7 +334,30 @@ Floorplan
 Partition
 ~~~~~~~~~
 
-The partition's outline follows its netlist. The core area is ((netlist cell area + growth of the scan flops) x 1.04 + macro area) / 0.56, its height is 112/84 of its width with an even count of rows, and the core margin is 1.08 um. The factor 1.04 is the growth that taps and repair added at the first placement. As placed, the die is 96.50 x 127.98 um in R0, and the core of 11,870 um² is 55.9% filled with 5,164 um² of standard cells, 65 um² of taps and 1,404 um² of SRAMs.
+The partition's outline was sized from its netlist and is fixed since RTL freeze. The core area was ((netlist cell area + growth of the scan flops) x 1.04 + macro area) / 0.56, its height 112/84 of its width with an even count of rows, and the core margin is 1.08 um. The factor 1.04 is the growth that taps and repair added at the first placement. The floorplan script still prints that computed outline beside the fixed one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - Outline
+     - Width (um)
+     - Height (um)
+     - Area (um²)
+   * - ``hbsr_port`` die
+     - 96.498
+     - 127.980
+     - 12,349.8
+   * - ``hbsr_port`` core
+     - 94.338
+     - 125.820
+     - 11,869.6
+   * - ``hydrus_bsr`` die
+     - 340.362
+     - 376.380
+     - 128,105.5
+
+As placed from the frozen RTL, the partition's core is 55.8% filled with 5,159 um² of standard cells, 65 um² of taps and 1,404 um² of SRAMs.
 
 The five SRAMs stand back to back in a column at the centre of the core, 16.7 um wide, with halos of 2.16 um at the sides and 1.08 um at the ends. The three write-buffer SRAMs are stacked on the west side with pins facing west (100.8 um high), and the two reassembly SRAMs are stacked on the east side with pins facing east (67.2 um high). Writes flow down the west half, from AXI W at the north edge through the SRAMs to ``spn_w`` at the south edge. Reads flow up the east half, from ``spn_r`` at the south edge through the SRAMs to AXI R at the north edge. The macros block M1 to M4 only, so signals between the halves cross over them on M5 and M6.
 
@@ -386,13 +409,13 @@ Top
      - full height, 30.02 wide
      - channel slices, each beside its own pins: channel 0 at the north corner, then 1, 2, and 3 at the south corner
 
-The die is 340.79 x 376.38 um. Its height is 1.08 + 14.04 + 127.98 + 90.18 + 127.98 + 14.04 + 1.08 = 376.38 um with the core margins. Partitions sit on a 0.432 um grid that keeps their M3 and M5 pins on the top's tracks, so the width is a west margin of 1.30 um, three partitions of 96.50 um, channels of 9.77 and 10.21 um and the east column: 1.30 + 3 x 96.50 + 9.77 + 10.21 + 30.02 = 340.79 um. The channels hold no rows.
+The die is 340.362 x 376.380 um. Its height is 1.08 + 14.04 + 127.98 + 90.18 + 127.98 + 14.04 + 1.08 = 376.38 um with the core margins. Partitions sit on a 0.432 um grid that keeps their M3 and M5 pins on the top's tracks, and both channels take the same pitch, rounded down on that grid so that neither is wider than 10 um. The width is a west margin of 1.296 um, three partitions of 96.498 um, two channels of 9.774 um and the east column, rounded up to a site: 1.296 + 3 x 96.498 + 2 x 9.774 + 30.024 = 340.362 um. The channels hold no rows.
 
 Each partition's AXI port faces the die edge across its strip, the channel ports are on the east edge and the APB, clock, reset and test pins on the west edge. Top signals use up to M7, power runs on M7 to M9, and the bumps on a 50 um pitch over the whole block are the power sources.
 
 The request picks and arbiters are placed at the east end of the spine so that only the merged channel buses turn into the east column. A merged channel is 448 wires (the ``m<c>_axi_*`` signal set), so the worst horizontal cut in each half of the column is crossed by the 448 wires of the farther channel. With the picks at the channel slices instead, about 1,710 request wires and 300 R and B wires would turn into each half. The 1,792 channel pins take the whole east edge, about 4.8 pins per um on M4 and M6, and the partitions leave only M7, which is vertical, above them.
 
-The spine height and the column width were set from the first global route of the placed top. About 1,800 horizontal wires cross the east third of the spine (six ports' AR, AW and W buses and four channels' R and B buses). The first spine, 70.2 um high, gives about 4,500 tracks on M2, M4 and M6 for them, but the crossbar's own cells fill the east half of the spine and take most of M2 there. At that height and with a 20 um column the route overflowed on 24,316 gcell edges (27,324 tracks) at the crossbar. At 90.18 um and 30 um it overflowed on 2,043 edges, and by 590 tracks once the crossbar's write-count flags were registered. These are global route figures of a placement with ideal clocks. The outline is to be fixed at RTL freeze, which has not yet been reached.
+The spine height and the column width were set from the first global route of the placed top. About 1,800 horizontal wires cross the east third of the spine (six ports' AR, AW and W buses and four channels' R and B buses). The first spine, 70.2 um high, gives about 4,500 tracks on M2, M4 and M6 for them, but the crossbar's own cells fill the east half of the spine and take most of M2 there. At that height and with a 20 um column the route overflowed on 24,316 gcell edges (27,324 tracks) at the crossbar. At 90.18 um and 30 um it overflowed on 2,043 edges, and by 590 tracks once the crossbar's write-count flags were registered. These are global route figures of a placement with ideal clocks. The top's outline follows from the partition's, so it is fixed with it.
 
 
 Sizes and margins

@@ -18,14 +18,24 @@ set block [ord::get_db_block]
 buffer_ports -buffer_cell $port_buffer
 
 # root gate and its enable register at the clock pin
-place_at_port $block $clock_port $root_cells
+# Synthesis suffixes a register's name with its kind of flop, so each name is a pattern.
+set all_names [lmap inst [$block getInsts] {$inst getName}]
+set root_names {}
+foreach pattern $root_cells {
+  set found [lsearch -all -inline -glob $all_names $pattern]
+  if {[llength $found] != 1} {
+    error "root cell $pattern matches [llength $found] instances"
+  }
+  lappend root_names [lindex $found 0]
+}
+place_at_port $block $clock_port $root_names
 detailed_placement
 
 # tree
 set detached [detach_macro_clocks $block $macro_clock_pins]
 clock_tree_synthesis -max_slew $clock_max_slew -buf_list $clock_buffers -root_buf $clock_root_buffer
 attach_macro_clocks $block $detached
-clock_beside $block {*}[lreverse $root_cells]
+clock_beside $block {*}[lreverse $root_names]
 detailed_placement
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement

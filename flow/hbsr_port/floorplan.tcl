@@ -38,6 +38,15 @@ set die_height [expr {$core_height + 2 * $core_margin}]
 puts [format "outline: cells %.1f um2 (scan %+.1f), macros %.1f um2, growth %.2f, core %.3f x %.3f um, die %.3f x %.3f um" \
   $cell_area $scan_area $macro_area $placement_growth $core_width $core_height $die_width $die_height]
 
+# the frozen outline replaces the computed one
+if {[info exists frozen_die]} {
+  lassign $frozen_die die_width die_height
+  set core_width [expr {$die_width - 2 * $core_margin}]
+  set core_height [expr {$die_height - 2 * $core_margin}]
+  puts [format "outline: frozen die %.3f x %.3f um, estimated utilization %.1f%%" \
+    $die_width $die_height [expr {100.0 * $placed_area / ($core_width * $core_height)}]]
+}
+
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]

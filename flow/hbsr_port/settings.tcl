@@ -10,6 +10,8 @@ set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* ICG*}
 # the netlist's with the scan flops counted, times the growth that taps and
 # repair added at the first placement. The aspect ratio is height over width.
 set utilization 0.56
+# The outline was fixed at RTL freeze from the first full pass at that utilization.
+set frozen_die {96.498 127.980}
 set placement_growth 1.04
 set aspect_ratio [expr {112.0 / 84.0}]
 set core_margin 1.08
@@ -71,7 +73,7 @@ set place_density 0.64
 set routing_adjustment 0.25
 
 # clock tree
-set root_cells {u_clk_ctrl.u_gate.u_icg {u_clk_ctrl.enable$_DFF_P_}}
+set root_cells {u_clk_ctrl.u_gate.u_icg {u_clk_ctrl.enable$*}}
 set macro_clock_pins {wclk rclk}
 set clock_wire_layer M5
 set clock_max_slew 50
