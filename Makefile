@@ -6,6 +6,9 @@ include tools/tools.mk
 include tools/simulate.mk
 include flow/flow.mk
 include scripts/checks.mk
+include scripts/timing.mk
+include scripts/ir.mk
+include scripts/power.mk
 
 SLOW_LIBS = $(addprefix $(FLOW_HOME)/platforms/asap7/lib/NLDM/, \
   asap7sc7p5t_AO_LVT_SS_nldm_211120.lib.gz asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz \
@@ -80,10 +83,19 @@ model:
 	$(MAKE) -C formal model
 
 # every level from synthesis to GDS, then the sign-off command and the project's own checks on the final layouts
-.PHONY: signoff
+# Flat timing, the IR maps and the workload power read the sign-off runs' netlists, parasitics and drop.
+.PHONY: signoff signoff-checks signoff-checks-selftest
 signoff: hbsr_port-final hydrus_bsr-final
 	status=0; \
-	signoff run signoff/hbsr_port.toml --out build/signoff/hbsr_port || status=1; \
-	signoff run signoff/hydrus_bsr.toml --out build/signoff/hydrus_bsr || status=1; \
+	signoff run signoff/hbsr_port.toml --record --out $(BUILD)/signoff/hbsr_port || status=1; \
+	signoff run signoff/hydrus_bsr.toml --record --out $(BUILD)/signoff/hydrus_bsr || status=1; \
 	$(MAKE) checks CHECK_STAGE=final || status=1; \
+	$(MAKE) signoff-checks || status=1; \
 	exit $$status
+
+signoff-checks:
+	status=0; \
+	for check in flat-timing ir-maps power; do $(MAKE) $$check || status=1; done; \
+	exit $$status
+
+signoff-checks-selftest: flat-timing-selftest ir-maps-selftest power-selftest

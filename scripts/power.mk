@@ -1,0 +1,100 @@
+PORT_SIGNOFF ?= $(BUILD)/signoff/hbsr_port
+TOP_SIGNOFF ?= $(BUILD)/signoff/hydrus_bsr
+POWER_DIR = $(CHECKS_DIR)/power
+POWER_NETLISTS = $(PORT_SIGNOFF)/layout/final.v $(TOP_SIGNOFF)/layout/final.v
+POWER_SPEFS = $(PORT_SIGNOFF)/parasitics/TT.spef $(TOP_SIGNOFF)/parasitics/TT.spef
+
+# the bench's runs by workload
+POWER_RUNS = full partial idle
+POWER_TEST_full = workload
+POWER_TEST_partial = partial
+POWER_TEST_idle = idle
+power_args = $(shell grep -m1 -e '^+test=$(POWER_TEST_$(1)) ' tb/runs.txt)
+
+.PHONY: power power-selftest
+.SECONDARY: $(POWER_RUNS:%=$(POWER_DIR)/%.window) $(POWER_RUNS:%=$(POWER_DIR)/%.activity)
+
+# the bench on both final netlists, with the RTL package for its types
+POWER_BENCH = rtl/hbsr_pkg.sv $(filter-out $(GATE_MODELS),$(filter model/% tb/%,$(file < tb/hbsr_tb.f)))
+
+$(POWER_DIR)/files.f: $(GATE_MODELS) $(POWER_NETLISTS) $(POWER_BENCH) tb/hbsr_tb.f
+	@mkdir -p $(@D)
+	@printf '%s\n' $(GATE_MODELS) $(POWER_NETLISTS) $(POWER_BENCH) > $@
+
+# $(call power_sim,RUN,LOG[,SAIF,FROM PS])
+power_sim = $(call simulate_activity,$(POWER_DIR)/files.f,hbsr_tb,$(2),$(call power_args,$(1)),$(3),$(4)); \
+  status=$$?; grep -E '^(FIGURE $(1)_|BENCH PASS)' $(2); \
+  [ $$status -eq 0 ] && grep -q '^BENCH PASS' $(2) || { echo "MISS power $(1): the bench fails on the netlists"; \
+    tail -20 $(2); exit 1; }
+
+# $(call power_window,RUN,LOG)
+power_window = echo $$(sed -n 's/^FIGURE $(1)_start_ns \([0-9][0-9]*\)$$/\1/p' $(2)) \
+  $$(sed -n 's/^FIGURE $(1)_end_ns \([0-9][0-9]*\)$$/\1/p' $(2))
+
+$(POWER_DIR)/%.window: $(POWER_DIR)/files.f tb/runs.txt
+	@[ -n '$(call power_args,$*)' ] || { echo "MISS power $*: tb/runs.txt has no run of test $(POWER_TEST_$*)"; exit 1; }
+	@echo "bench $(call power_args,$*) on the final netlists"
+	@$(call power_sim,$*,$(POWER_DIR)/$*.bench.log)
+	@$(call power_window,$*,$(POWER_DIR)/$*.bench.log) > $@
+	@[ $$(wc -w < $@) -eq 2 ] || { echo "MISS power $*: no window in $(POWER_DIR)/$*.bench.log"; rm -f $@; exit 1; }
+
+# The simulator records activity from a given time to the end of the run, so the same run is
+# recorded from the window's start and from its end, and power.tcl takes the difference. Each
+# run must pass and repeat the window, or the two do not follow one course.
+$(POWER_DIR)/%.activity: $(POWER_DIR)/%.window
+	@read start end < $<; \
+	for edge in start end; do \
+	  if [ $$edge = start ]; then from=$$start; else from=$$end; fi; \
+	  $(call power_sim,$*,$(POWER_DIR)/$*.$$edge.log,$(POWER_DIR)/$*.$$edge.saif,$$((from * 1000))); \
+	  [ "$$($(call power_window,$*,$(POWER_DIR)/$*.$$edge.log))" = "$$start $$end" ] || \
+	    { echo "MISS power $*: the run recorded from the window's $$edge has another window"; exit 1; }; \
+	done
+	@touch $@
+
+POWER_MIN_ANNOTATED ?= 0.99
+POWER_MAX_OPEN_DRIVERS ?= 0.01
+POWER_ENV = POWER_NETLISTS='$(POWER_NETLISTS)' POWER_TOP_SPEF=$(TOP_SIGNOFF)/parasitics/TT.spef \
+  POWER_PARTITION_SPEF=$(PORT_SIGNOFF)/parasitics/TT.spef POWER_LIB_DIR=$(PLATFORM_DIR)/lib/NLDM \
+  POWER_SRAM_LIB=$(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib POWER_SRAM_CELL=fakeregfile_128x64 \
+  POWER_TOP=hydrus_bsr POWER_PARTITION=hbsr_port POWER_SDC=constraints/hydrus_bsr_func.sdc \
+  POWER_CLOCK=noc_clk POWER_PERIOD=943 POWER_SCOPE=hbsr_tb/dut POWER_MIN_ANNOTATED=$(POWER_MIN_ANNOTATED) \
+  POWER_MAX_OPEN_DRIVERS=$(POWER_MAX_OPEN_DRIVERS)
+
+# $(call power_analysis,RUN,OUT,ACTIVITY,WINDOW FILE[,SETTINGS]), ACTIVITY without .start.saif and .end.saif
+power_analysis = $(POWER_ENV) POWER_WORKLOAD=$(1) POWER_OUT=$(2) POWER_START_ACTIVITY=$(3).start.saif \
+  POWER_END_ACTIVITY=$(3).end.saif POWER_WINDOW_NS="$$(cat $(4))" $(5) $(PNR) scripts/power.tcl > $(2).power.log 2>&1; \
+  status=$$?; grep -E '^(parasitics|annotation|MISS)' $(2).power.log; \
+  [ $$status -eq 0 ] || { grep -q '^MISS' $(2).power.log || tail -20 $(2).power.log; exit 1; }
+
+$(POWER_DIR)/%.summary: $(POWER_DIR)/%.activity $(POWER_SPEFS) scripts/power.tcl constraints/hydrus_bsr*.sdc
+	@$(call power_analysis,$*,$(POWER_DIR)/$*,$(POWER_DIR)/$*,$(POWER_DIR)/$*.window)
+
+# $(call power_budget,IDLE SUMMARY)
+power_budget = $(PYTHON) scripts/power_budget.py --full $(POWER_DIR)/full.summary \
+  --partial $(POWER_DIR)/partial.summary --idle $(1)
+
+power: $(POWER_RUNS:%=$(POWER_DIR)/%.summary)
+	@$(call power_budget,$(POWER_DIR)/idle.summary) > $(POWER_DIR)/budget.txt; \
+	status=$$?; cat $(POWER_DIR)/budget.txt; exit $$status
+
+# full-load activity in place of the idle run, activity whose partitions the design does not have,
+# and the partition's parasitics cut after 20,000 nets
+POWER_SWAPPED = $(POWER_DIR)/full_as_idle
+POWER_RENAMED = $(POWER_DIR)/renamed_partitions
+POWER_CUT = $(POWER_DIR)/spef_cut
+
+power-selftest: $(POWER_DIR)/full.activity $(POWER_DIR)/full.summary $(POWER_DIR)/partial.summary
+	@rm -rf $(POWER_SWAPPED) && mkdir -p $(POWER_SWAPPED)
+	@$(call must_fail,power budget with the full-load activity as the idle run,$(POWER_SWAPPED).log,MISS power idle: standard-cell power,\
+	  $(call power_analysis,idle,$(POWER_SWAPPED)/idle,$(POWER_DIR)/full,$(POWER_DIR)/full.window) && \
+	  $(call power_budget,$(POWER_SWAPPED)/idle.summary))
+	@rm -rf $(POWER_RENAMED) && mkdir -p $(POWER_RENAMED)
+	@for edge in start end; do \
+	  sed 's/^(INSTANCE u_port\([0-9]\)$$/(INSTANCE other_port\1/' $(POWER_DIR)/full.$$edge.saif > $(POWER_RENAMED)/full.$$edge.saif; \
+	done
+	@$(call must_fail,power with the partition activity under other names,$(POWER_RENAMED).log,MISS power full: .* annotated from the simulation. below,\
+	  $(call power_analysis,full,$(POWER_RENAMED)/full,$(POWER_RENAMED)/full,$(POWER_DIR)/full.window))
+	@rm -rf $(POWER_CUT) && mkdir -p $(POWER_CUT)
+	@awk '/^\*D_NET / && ++nets > 20000 { exit } { print }' $(PORT_SIGNOFF)/parasitics/TT.spef > $(POWER_CUT)/TT.spef
+	@$(call must_fail,power with the partition parasitics cut short,$(POWER_CUT).log,MISS power full: .* without full parasitics. above,\
+	  $(call power_analysis,full,$(POWER_CUT)/full,$(POWER_DIR)/full,$(POWER_DIR)/full.window,POWER_PARTITION_SPEF=$(POWER_CUT)/TT.spef))
