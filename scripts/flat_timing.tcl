@@ -128,9 +128,15 @@ foreach line $lines {
   if {![llength $object]} {
     miss "driver $name of the annotation report not found"
   }
-  with_output_to_variable text [list report_net [get_full_name $object]]
-  if {![regexp {Number of loads: (\d+)} $text -> loads]} {
-    miss "no load count in the report of net $name"
+  # an output pin that no net joins (an adder's unused carry) has no load
+  set net [get_nets -quiet -of_objects $object]
+  if {![llength $net]} {
+    set loads 0
+  } else {
+    with_output_to_variable text [list report_net [get_full_name $net]]
+    if {![regexp {Number of loads: (\d+)} $text -> loads]} {
+      miss "no load count in the report of net $name"
+    }
   }
   if {$loads == 0} {
     dict incr unloaded $region
