@@ -588,7 +588,7 @@ SLVT cells must be at most 32% of the standard-cell instances at each level. Tap
 Cell count
 ~~~~~~~~~~
 
-The estimates are 23,000 cells for the partition and 16,000 for the top's own cells. The sizing setting of each level is a ceiling of twice its estimate (46,000 and 32,000), because synthesis settings alone move the count by half, and sign-off's size check allows 1.5 times the setting. The counts below come from the first synthesis of this design, with LVT cells at SS. Its area is an estimate with ideal clocks.
+The estimates are 23,000 cells for the partition and 16,000 for the top's own cells. The sizing setting of each level is a ceiling of twice its estimate (46,000 and 32,000), because synthesis settings alone move the count by half, and sign-off's size check allows 1.5 times the setting. The counts below come from the first synthesis of this design, with LVT cells at SS. Its area is an estimate with ideal clocks. The frozen RTL synthesizes to 25,212 partition cells and 35,292 top cells, and the routed top holds 75,044 cells of its own with the tree, the port buffers and about 18,000 hold buffers.
 
 .. list-table:: Partition ``hbsr_port`` at first synthesis
    :header-rows: 1

@@ -242,6 +242,72 @@ Synthesis runs give cells instead.
      - n/a
      - 35,641 top cells
      - this table
+   * - P6
+     - f866d7c
+     - partition
+     - whole sign-off, PASS
+     - +37.7
+     - 0
+     - +6.9
+     - 0
+     - 0
+     - 5,957 um2 (62.6%)
+     - r07
+   * - T11
+     - d88b72e (flow in working tree)
+     - top
+     - partial sign-off
+     - +18.3
+     - 0
+     - +8.9
+     - not run
+     - not run
+     - 
+     - r07
+   * - T12
+     - f866d7c
+     - top
+     - whole sign-off, PASS
+     - +18.3
+     - 0
+     - +8.9
+     - 0
+     - 0
+     - 10,763 um2 (67.2%)
+     - r07
+   * - F1
+     - f5b1ebc on P6 and T12
+     - both
+     - flat timing
+     - +13.6
+     - 0
+     - +6.9
+     - n/a
+     - n/a
+     - 
+     - r07
+   * - W1
+     - f866d7c on P6 and T12
+     - both
+     - workload power
+     - 
+     - 
+     - 
+     - 
+     - 
+     - idle 13.2%, two ports 58.8%
+     - r07
+   * - I1
+     - f866d7c on P6 and T12
+     - both
+     - IR maps
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 1.98% summed drop
+     - r07
 
 Runs T1 to T6 were made from the working tree on top of the commit named, with the change that the record
 describes and that was committed next. T1 used the 70.2 um spine and 20 um east column, T2 as well, T3 onwards the
@@ -251,3 +317,8 @@ checkout (15 steps passed, 20 minutes); its placement figures are the partition'
 is from the sign-off command on extracted parasitics with propagated clocks, hold at FF unless marked, and
 overflow is the router's violation count after detailed routing. C3 is the CI run of commit 974d20d with the
 locked limits beside the checkout (15 steps passed, 17 minutes).
+
+P6 and T12 are whole sign-off runs of the layouts built from the frozen RTL (commit d88b72e) and outline (commit
+99eed03) with the flow and configuration of commit f866d7c; T11 is a partial run of the same top layout. F1, W1
+and I1 are the project's own checks on the outputs of P6 and T12. Area in P6 and T12 is the routed standard-cell
+area and its share of the core.

@@ -27,3 +27,9 @@ ir-maps-selftest:
 	@ln -s $(abspath $(PORT_SIGNOFF))/ir/VDD.voltage.csv $(IR_GONE)/hbsr_port/ir/VDD.voltage.csv
 	@$(call must_fail,IR maps without the partition's VSS file,$(IR_GONE).log,MISS ir drop .*VSS.voltage.csv is missing,\
 	  $(call ir_maps,$(IR_GONE),$(IR_GONE)/hbsr_port,$(TOP_SIGNOFF)))
+
+# the maps kept with the run records
+.PHONY: ir-maps-runs
+ir-maps-runs: ir-maps
+	@mkdir -p runs/ir && cp $(IR_DIR)/hbsr_port_VDD.png $(IR_DIR)/hbsr_port_VSS.png $(IR_DIR)/hydrus_bsr_VDD.png \
+	  $(IR_DIR)/hydrus_bsr_VSS.png runs/ir/
