@@ -261,11 +261,11 @@ Clocking
 Root clock gate
 ~~~~~~~~~~~~~~~
 
-Each partition has one clock gate (``hbsr_clk_gate``, an integrated clock gate cell) beside its clock pin. It gates every register of the partition except the AXI input skid registers, the ``spn_r``, ``spn_b``, ``spn_x``, credit and ``cfg_`` input registers and the enable register. The enable register takes the OR of every unit's ``*_busy`` output, the valid of each AXI skid register and a change of any ``cfg_`` input. Outstanding credits and the valid of each ``spn_`` input register are held in the busy outputs. The register resets to 1 and is held at 1 while the synchronized reset is asserted and for two cycles after, so the gated logic is clocked through its synchronous reset. The gate's test enable is ``scan_en``.
+Each partition has one clock gate (``hbsr_clk_gate``, an integrated clock gate cell) beside its clock pin. It gates every register of the partition except the AXI input skid registers, the ``spn_r``, ``spn_b``, ``spn_x`` and ``cfg_`` input registers and the enable register. The enable register takes the OR of every unit's ``*_busy`` output, the valid of each AXI skid register and a change of any ``cfg_`` input. Outstanding credits and the valid of each ``spn_`` input register are held in the busy outputs. The register resets to 1 and is held at 1 while the synchronized reset is asserted and for two cycles after, so the gated logic is clocked through its synchronous reset. The gate's test enable is ``scan_en``.
 
 The gate samples its enable at the root of the partition tree, while the registers that feed the enable are clocked at the leaves, later by the insertion delay of the tree. The edge at the gate therefore comes early against the data, and an enable that still settles in logic when that edge arrives would clip or drop a clock pulse. To avoid this, the enable is taken from a register that is clocked from the root net beside the gate, so its clock is as early as the gate's and the path from the register to the gate is a short wire. Only the path into the enable register loses the insertion delay, and that path is a shallow OR of registered flags. It is timed with propagated clocks at the slow corner like any other path, with no exception.
 
-The input registers stay on the free-running clock so that no request is lost on wake. AXI requests would wait at the port, but ``spn_r``, ``spn_b``, ``spn_x`` and the credits have no back-pressure, and a change of ``cfg_`` must wake the gate. A request captured at edge n sets the enable register at edge n + 1, and the gated logic takes it at edge n + 2. A skid register hands on its entry only at an edge that reaches the gated logic. Responses and credits arrive only while a piece is outstanding, which holds the enable at 1, so they never wait for a wake.
+The input registers stay on the free-running clock so that no request is lost on wake. AXI requests would wait at the port, but ``spn_r``, ``spn_b`` and ``spn_x`` have no back-pressure, and a change of ``cfg_`` must wake the gate. The ``spn_*_credit`` inputs have no register of their own and go straight into the issue queues' credit counters, which are gated. A credit returns only while its piece is outstanding, and the counter that is not yet home holds the queue's busy output, so the gate is open whenever a credit can arrive. A request captured at edge n sets the enable register at edge n + 1, and the gated logic takes it at edge n + 2. A skid register hands on its entry only at an edge that reaches the gated logic. Responses and credits arrive only while a piece is outstanding, which holds the enable at 1, so they never wait for a wake.
 
 Synthesis adds clock gates on register enables elsewhere, with ``scan_en`` on their test enable.
 
