@@ -101,3 +101,28 @@ not scale with the number of busy ports. No SRAM is enabled in the idle window.
 
 ``make ir-maps`` (I1) draws each rail of both levels (``make ir-maps-runs`` copies the maps to runs/ir/) and adds the levels' worst drops: 1.98% on VDD and
 VSS against the shared 2.4% at full load.
+
+Surviving mutants
+-----------------
+
+The whole runs left 4 of 30 mutants alive in the partition's draw and 3 of 30 in the top's, each with one more in
+control logic. The bench now measures the root clock gate's wake edge in every partition at two granule codes
+(10 edges from AR acceptance to the channel port from a sleeping partition, 9 from an awake one) and checks that no
+W beat is accepted while ``cfg_valid`` is low with beats owed. M1 on the same draws:
+
+===================  ===========  ===========  ================================================
+Level                Before       After (M1)   Left alive
+===================  ===========  ===========  ================================================
+hbsr_port, all       26 of 30     29 of 30     3: the credit term of the AW queue's busy flag
+hbsr_port, control   19 of 20     19 of 20     102: the direction of the AW queue's round robin
+hydrus_bsr, all      27 of 30     29 of 30     16: the reset of the register block's err_q
+hydrus_bsr, control  19 of 20     19 of 20     97: last_drain, the wake after a drain
+===================  ===========  ===========  ================================================
+
+These four change nothing at the ports. Mutant 3: a credit is out only while its burst is open, which keeps the
+partition busy on its own. Mutant 102: the order in which channels are served is free, and each is served within
+3 cycles. Mutant 16: ``err_q`` reloads from the partitions' error flags, which are 0 through their own reset, so it
+is 0 when the spine leaves reset from any start state. Mutant 97: an idle partition's gate stays open through a
+drain, which costs only clock power during the drain. The partition's count is 28 of 30 by the top bench alone,
+which is what binds at a release, because mutant 2 (W accepted while ``cfg_valid`` is low) can only be set up in
+the partition's own bench.

@@ -308,6 +308,28 @@ Synthesis runs give cells instead.
      - 
      - 1.98% summed drop
      - r07
+   * - C4
+     - 5dab969
+     - both
+     - CI from a clean checkout
+     - 0.0 / 0.0
+     - 0 / 0
+     - n/a
+     - n/a
+     - n/a
+     - 35,292 top cells
+     - this table
+   * - M1
+     - e104b55
+     - both
+     - function checks (design, bench, coverage, mutants, gate simulation)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - mutants 29 of 30 at each level
+     - r07
 
 Runs T1 to T6 were made from the working tree on top of the commit named, with the change that the record
 describes and that was committed next. T1 used the 70.2 um spine and 20 um east column, T2 as well, T3 onwards the
@@ -321,4 +343,7 @@ locked limits beside the checkout (15 steps passed, 17 minutes).
 P6 and T12 are whole sign-off runs of the layouts built from the frozen RTL (commit d88b72e) and outline (commit
 99eed03) with the flow and configuration of commit f866d7c; T11 is a partial run of the same top layout. F1, W1
 and I1 are the project's own checks on the outputs of P6 and T12. Area in P6 and T12 is the routed standard-cell
-area and its share of the core.
+area and its share of the core. C4 is the CI run of commit 5dab969 from a clean checkout with the
+locked limits beside it (15 steps passed, 19 minutes). M1 repeats the function checks of both levels on the bench of
+commit e104b55, which checks the wake edge in every partition; the workload power (W1) was run again on that
+commit and gave the same figures.

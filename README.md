@@ -43,7 +43,7 @@ the top die 340.362 x 376.380 um (128,105.4 um2).
 | Two-port standard-cell power | 60% of full load | 58.8% (44.3 of 75.4 mW) | W1 |
 | SRAM enables in idle cycles | none | none | W1, bench `idle` |
 | Coverage, top bench | 90% lines and branches | 99.7% and 98.9% | T12 |
-| Mutants caught | 85% of all, 70% in control | partition 86.7% and 95%, top 90.0% and 95% | P6, T12 |
+| Mutants caught | 85% of all, 70% in control | 29 of 30 and 19 of 20 at each level | M1 |
 
 Open items and known weaknesses:
 
@@ -53,9 +53,10 @@ Open items and known weaknesses:
 - The two-port power is 1.2 points inside its budget, because the top's own cells hardly scale with load.
 - Hold repair adds about 18,000 buffers at the top and 6,000 in each partition, since the inputs' minimum delay is 0
   at the mean tree arrival.
-- Surviving mutants: in the partition draw, the credit term of the AW queue's busy flag and the direction of its
-  round robin cannot be told apart at the ports; the top draw is being answered with better tests. The bench
-  changes after P6 and T12 were checked by partial runs (design, bench, mutants), not by a whole run.
+- Four surviving mutants change nothing at the ports (record r07): the credit term of the AW queue's busy flag
+  and the direction of its round robin in the partition, the reset of the register block's error flag register
+  and the wake after a drain at the top. The bench changes made after P6 and T12 (the wake check in every
+  partition) were run through the function checks of both levels (M1) and CI, not through another whole run.
 - The simulator and Verilator part on the partition bench's stream run (seed 1, cycle 590); both pass every check.
 
 ## Use
