@@ -85,10 +85,11 @@ model:
 # every level from synthesis to GDS, then the sign-off command and the project's own checks on the final layouts
 # Flat timing, the IR maps and the workload power read the sign-off runs' netlists, parasitics and drop.
 .PHONY: signoff signoff-checks signoff-checks-selftest
+SIGNOFF_JOBS ?= 6
 signoff: hbsr_port-final hydrus_bsr-final
 	status=0; \
-	signoff run signoff/hbsr_port.toml --record --out $(BUILD)/signoff/hbsr_port || status=1; \
-	signoff run signoff/hydrus_bsr.toml --record --out $(BUILD)/signoff/hydrus_bsr || status=1; \
+	signoff run signoff/hbsr_port.toml --record -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/hbsr_port || status=1; \
+	signoff run signoff/hydrus_bsr.toml --record -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/hydrus_bsr || status=1; \
 	$(MAKE) checks CHECK_STAGE=final || status=1; \
 	$(MAKE) signoff-checks || status=1; \
 	exit $$status
