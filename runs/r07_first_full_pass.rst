@@ -62,6 +62,10 @@ mutants (all, ctrl)    86.7%, 95%    90.0%, 95%
 die                    12,349.8 um²  128,105.4 um²
 =====================  ============  ============
 
+``make signoff`` on commit 9421eff, which holds the final bench, ran both whole runs again (P7 and T13) and the
+project's own checks on their outputs (K1). Both runs end in SIGNOFF PASS with the same figures, and the mutant
+counts are those of M1 below.
+
 No setup or hold end fails in any mode or corner, so the TNS is 0 at both levels. T11 was a partial run of the same
 top layout (structure, crossings, slack, electrical, clocks) that showed the same slack before the pending rows were
 cleared.

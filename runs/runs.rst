@@ -330,6 +330,61 @@ Synthesis runs give cells instead.
      - 
      - mutants 29 of 30 at each level
      - r07
+   * - C5
+     - 402d10a
+     - both
+     - CI from a clean checkout
+     - 0.0 / 0.0
+     - 0 / 0
+     - n/a
+     - n/a
+     - n/a
+     - 35,292 top cells
+     - this table
+   * - P7
+     - 9421eff
+     - partition
+     - whole sign-off, PASS
+     - +37.7
+     - 0
+     - +6.9
+     - 0
+     - 0
+     - 5,957 um2 (62.6%)
+     - r07
+   * - T13
+     - 9421eff
+     - top
+     - whole sign-off, PASS
+     - +18.3
+     - 0
+     - +8.9
+     - 0
+     - 0
+     - 10,763 um2 (67.2%)
+     - r07
+   * - K1
+     - 9421eff on P7 and T13
+     - both
+     - own checks of make signoff
+     - +13.6 flat
+     - 0
+     - +6.9 flat
+     - n/a
+     - n/a
+     - idle 13.2%, two ports 58.8%, drop 1.98%
+     - r07
+   * - C6
+     - 9421eff
+     - both
+     - CI from a clean checkout
+     - 0.0 / 0.0
+     - 0 / 0
+     - n/a
+     - n/a
+     - n/a
+     - 35,292 top cells
+     - this table
 
 Runs T1 to T6 were made from the working tree on top of the commit named, with the change that the record
 describes and that was committed next. T1 used the 70.2 um spine and 20 um east column, T2 as well, T3 onwards the
@@ -347,3 +402,8 @@ area and its share of the core. C4 is the CI run of commit 5dab969 from a clean 
 locked limits beside it (15 steps passed, 19 minutes). M1 repeats the function checks of both levels on the bench of
 commit e104b55, which checks the wake edge in every partition; the workload power (W1) was run again on that
 commit and gave the same figures.
+
+P7, T13 and K1 are the steps of make signoff on commit 9421eff, which holds the final bench: both whole runs with
+``--record`` and the project's own checks (scan shift, four-state reset, Vt mix, partitions, flat timing, IR maps,
+workload power) on the same layouts as P6 and T12. Every figure repeats P6, T12, F1, W1 and I1, and the mutant
+counts are those of M1. C5 and C6 are CI runs from clean checkouts (15 steps passed each, 18.5 and 18 minutes).

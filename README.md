@@ -12,12 +12,13 @@ APB registers). The specification is in `doc/spec.rst`, the ports and registers 
 ## Status
 
 Both levels are signed off: whole runs of the sign-off command on the routed layouts give SIGNOFF PASS for the
-partition `hbsr_port` (run P6, 27 checks) and for the top `hydrus_bsr` (run T12, 29 checks, with the partition's
-run as its level below). The project's own checks pass on the same layouts: scan shift of all 28 chains, the
+partition `hbsr_port` (runs P6 and P7, 27 checks) and for the top `hydrus_bsr` (runs T12 and T13, 29 checks, with
+the partition's run as its level below). The project's own checks pass on the same layouts: scan shift of all 28 chains, the
 four-state reset simulation, Vt mix, partition utilization and channels, flat timing across both levels, the
 workload power budgets and the summed IR drop. Figures come from the layouts built from the frozen RTL (commit
-`d88b72e`) and outline (commit `99eed03`) with the flow and configuration of commit `f866d7c`; `runs/runs.rst`
-lists every run and `runs/r07_first_full_pass.rst` records this one.
+`d88b72e`) and outline (commit `99eed03`) with the flow of commit `f866d7c`, signed off by `make signoff` on
+commit `9421eff` (runs P7, T13 and K1, which repeat every figure of P6, T12, F1, W1 and I1); `runs/runs.rst` lists
+every run and `runs/r07_first_full_pass.rst` records this one.
 
 RTL freeze was declared at commit `d88b72e`. Later RTL changes need a reason from a report, a review or a failing
 test. The outline is fixed (doc/spec.rst, Floorplan): the partition die is 96.498 x 127.980 um (12,349.8 um2) and
@@ -56,7 +57,7 @@ Open items and known weaknesses:
 - Four surviving mutants change nothing at the ports (record r07): the credit term of the AW queue's busy flag
   and the direction of its round robin in the partition, the reset of the register block's error flag register
   and the wake after a drain at the top. The bench changes made after P6 and T12 (the wake check in every
-  partition) were run through the function checks of both levels (M1) and CI, not through another whole run.
+  partition) are covered by the whole runs P7 and T13.
 - The simulator and Verilator part on the partition bench's stream run (seed 1, cycle 590); both pass every check.
 
 ## Use
