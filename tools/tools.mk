@@ -1,7 +1,7 @@
 SYNTH = gatesyn
 EQUIV = eqcheck
 PNR ?= laypnr -threads $(PNR_THREADS) -exit
-PNR_THREADS ?= 4
+PNR_THREADS ?= 8
 SIM = poppy
 
 SYNTH_VERSION := $(shell $(SYNTH) --version)
