@@ -1,5 +1,5 @@
 BUILD ?= build
-THREADS ?= 4
+THREADS ?= 8
 FLOW_HOME ?= /opt/orfs/flow
 
 include tools/tools.mk
