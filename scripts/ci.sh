@@ -35,10 +35,10 @@ signoff_step() {
 mkdir -p build/signoff
 
 # function checks on the sources
-step "hbsr_port design, bench and mutants" \
-  signoff_step build/signoff/hbsr_port.ci signoff/hbsr_port.toml --only lock,design,bench,mutants
-step "hydrus_bsr design, bench and mutants" \
-  signoff_step build/signoff/hydrus_bsr.ci signoff/hydrus_bsr.toml --only lock,design,bench,mutants
+step "hbsr_port design, bench, coverage and mutants" \
+  signoff_step build/signoff/hbsr_port.ci signoff/hbsr_port.toml --only lock,design,bench,coverage,mutants
+step "hydrus_bsr design, bench, coverage and mutants" \
+  signoff_step build/signoff/hydrus_bsr.ci signoff/hydrus_bsr.toml --only lock,design,bench,coverage,mutants
 
 # flow through placement, with its own gates on constraints, macros and supplies
 step "hbsr_port synthesis" make synth-port

@@ -64,7 +64,7 @@ Open items and known weaknesses:
 
 | Command | What it does |
 |---|---|
-| `make ci` | the landing checks (this is the test command): design, bench and mutants through the sign-off command, the flow through placement of both levels, equivalence of the partition netlists, the floorplan and scan checks, early sign-off of both levels |
+| `make ci` | the landing checks (this is the test command): design, bench, coverage and mutants through the sign-off command, the flow through placement of both levels, equivalence of the partition netlists, the floorplan and scan checks, early sign-off of both levels |
 | `make synth-port synth-top` | synthesis of each level |
 | `make hbsr_port-place hydrus_bsr-place` | floorplan, power grid, scan and placement of each level |
 | `make hbsr_port-final hydrus_bsr-final` | clock tree, repair, routing, fill, GDS and the routed views of each level |
