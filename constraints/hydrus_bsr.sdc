@@ -98,13 +98,13 @@ set_max_delay 943 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks 
 # asynchronous crossing, as above
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks noc_clk]
 
-# scan, chain 3 on pclk, chains 0 to 2 and the partitions' 4 to 27 on noc_clk
+# scan, chain 3 on pclk, chains 0 to 2 and 28 to 30 of the top and the partitions' 4 to 27 on noc_clk
 # the tester's 2 ns in shift; in the other modes the pins carry no data, and the partitions' chains keep the rest
 # of the period for the top's wiring and their own budget
 set scan_budget [expr {$sdc_mode eq "shift" ? 2000 : 100}]
 set noc_scan_in {}
 set noc_scan_out {}
-for {set chain 0} {$chain < 28} {incr chain} {
+for {set chain 0} {$chain < 31} {incr chain} {
   if {$chain != 3} {
     lappend noc_scan_in "scan_in\[$chain\]"
     lappend noc_scan_out "scan_out\[$chain\]"

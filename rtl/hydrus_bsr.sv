@@ -7,8 +7,8 @@ module hydrus_bsr
   input  logic                  presetn,
   input  logic                  scan_en,
   input  logic                  test_mode,
-  input  logic [27:0]           scan_in,
-  output logic [27:0]           scan_out,
+  input  logic [30:0]           scan_in,
+  output logic [30:0]           scan_out,
 
   // initiator port 0
   input  logic                  s0_axi_awvalid,
@@ -523,12 +523,13 @@ module hydrus_bsr
     .rst_n       (apb_rst_sync_n)
   );
 
-  // chains of the top are stitched in layout, so scan_in[3:0] has no reader in the source
-  assign scan_out = {port_scan_out[5], port_scan_out[4], port_scan_out[3],
+  // chains of the top are stitched in layout, so scan_in[3:0] and scan_in[30:28] have no reader in the source;
+  // the last three were added so that the top's noc_clk chains are no longer than the partitions'
+  assign scan_out = {3'b000, port_scan_out[5], port_scan_out[4], port_scan_out[3],
                      port_scan_out[2], port_scan_out[1], port_scan_out[0], 4'b0000};
 
   logic unused_scan_in;
-  assign unused_scan_in = &{1'b0, scan_in[3:0]};
+  assign unused_scan_in = &{1'b0, scan_in[30:28], scan_in[3:0]};
 
   // partitions
   hbsr_port u_port0 (

@@ -27,10 +27,10 @@ $(CHECKS_DIR)/cells_%.v: $(KIT_MODELS)
 	@mkdir -p $(@D)
 	sed 's/_ASAP7_75t_R\b/_ASAP7_75t_$*/g' $^ > $@
 
-# $(call scan_shift,NAME,NETLIST,TOP,CHAINS,CLOCKS,BLOCK NETLISTS)
+# $(call scan_shift,NAME,NETLIST,TOP,CHAINS,CLOCKS,BLOCK NETLISTS[,MORE OPTIONS])
 scan_shift = rm -rf $(CHECKS_DIR)/$(1) && mkdir -p $(CHECKS_DIR)/$(1) && \
   $(PYTHON) scripts/scan_shift.py --netlist $(2) --top $(3) --chains $(4) $(addprefix --clock ,$(5)) \
-    $(if $(6),--block hbsr_port=$(6)) --bench $(CHECKS_DIR)/$(1)/scan_shift_tb.sv && \
+    $(if $(6),--block hbsr_port=$(6)) $(7) --bench $(CHECKS_DIR)/$(1)/scan_shift_tb.sv && \
   printf '%s\n' $(GATE_MODELS) $(6) $(2) $(CHECKS_DIR)/$(1)/scan_shift_tb.sv > $(CHECKS_DIR)/$(1)/files.f && \
   { $(call simulate_gates,$(CHECKS_DIR)/$(1)/files.f,scan_shift_tb,$(CHECKS_DIR)/$(1)/sim.log); status=$$?; \
     grep -E '^chain|SCAN' $(CHECKS_DIR)/$(1)/sim.log; \
@@ -40,7 +40,7 @@ scan-shift-port: $(PORT_NETLIST) $(PORT_LAYOUT) $(GATE_MODELS)
 	@$(call scan_shift,scan_port,$(PORT_NETLIST),hbsr_port,4,noc_clk)
 
 scan-shift-top: $(TOP_NETLIST) $(TOP_LAYOUT) $(PORT_NETLIST) $(GATE_MODELS)
-	@$(call scan_shift,scan_top,$(TOP_NETLIST),hydrus_bsr,28,noc_clk pclk,$(PORT_NETLIST))
+	@$(call scan_shift,scan_top,$(TOP_NETLIST),hydrus_bsr,31,noc_clk pclk,$(PORT_NETLIST),--balance 0.10)
 
 scan-shift-selftest: $(PORT_NETLIST) $(PORT_LAYOUT) $(GATE_MODELS)
 	@mkdir -p $(CHECKS_DIR)

@@ -223,6 +223,8 @@ def main():
     parser.add_argument("--block", action="append", default=[], metavar="NAME=NETLIST", help="hardened block")
     parser.add_argument("--clock", action="append", required=True, help="clock ports driven by the shift clock")
     parser.add_argument("--bench", required=True)
+    parser.add_argument("--balance", type=float, default=None,
+                        help="longest chain at most this fraction above the mean of all chains")
     args = parser.parse_args()
 
     modules, blocks, faults = {}, {}, []
@@ -250,6 +252,14 @@ def main():
     if len(set(ends)) != len(ends):
         faults.append("two chains end at one scan output")
     print(f"{args.top}: {len(chains)} chains, {level.flops} scan flops in the level itself")
+    if args.balance is not None and all(chains):
+        lengths = [c[0] for c in chains]
+        mean = sum(lengths) / len(lengths)
+        over = max(lengths) / mean - 1
+        print(f"{args.top}: longest chain {max(lengths)} flops, mean {mean:.0f}, {100 * over:+.1f}% "
+              f"(limit {100 * args.balance:+.0f}%)")
+        if over > args.balance:
+            faults.append(f"longest chain {max(lengths)} flops is {100 * over:.1f}% above the mean {mean:.0f}")
     if faults:
         print(f"MISS scan chains: {len(faults)} faults in the netlist, no simulation")
         return 1

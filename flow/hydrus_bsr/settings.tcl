@@ -62,10 +62,15 @@ set tap_distance 25
 set scan_enable scan_en
 set scan_flop_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 set scan_exceptions {}
+# Six noc_clk chains of about 2,090 flops keep the top's chains no longer than
+# the partitions' 2,227, so the tester's shift is set by the partitions.
 set scan_chains {
   {scan_in[0] scan_out[0] noc_clk}
   {scan_in[1] scan_out[1] noc_clk}
   {scan_in[2] scan_out[2] noc_clk}
+  {scan_in[28] scan_out[28] noc_clk}
+  {scan_in[29] scan_out[29] noc_clk}
+  {scan_in[30] scan_out[30] noc_clk}
   {scan_in[3] scan_out[3] pclk}
 }
 set scan_chain_head {*_sync.meta*}
