@@ -11,11 +11,10 @@ foreach {layer width spacing pitch offset} $core_straps {
   add_pdn_stripe -grid core -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $offset
 }
 
-# The mesh straps start where a power strap runs through the middle of the
-# first power bump's column or row. Offsets count from the core's corner to
-# the middle of the strap.
+# The mesh straps start at the first bump's column or row, moved by
+# mesh_shift. Offsets count from the core's corner to the middle of the strap.
 set core [$block getCoreArea]
-set bump_start [dict get $bump_offsets VDD]
+set bump_start [expr {$bump_origin + $mesh_shift}]
 foreach {layer width spacing pitch} $mesh_straps {
   set corner [expr {double([expr {$layer eq "M8" ? [$core yMin] : [$core xMin]}]) / $micron}]
   set offset [expr {fmod($bump_start - $corner, $pitch)}]

@@ -36,22 +36,29 @@ set side_pins {
 }
 
 # power grid
-# M8 and M9 straps repeat every 10 um, so that a strap of each net passes
-# under the middle of every bump of that net on the 50 um grid.
+# The bumps stand on one 50 um array over the whole block, VDD and VSS
+# alternating as on a checkerboard: the bump at column i and row j, counted
+# from the first at bump_origin, is VDD where i + j is even.
 set rail_width 0.018
 set core_straps {
   M5 0.12 0.072 2.16 1.50
   M6 0.288 0.096 4.32 1.504
   M7 0.544 4.856 10.8 2.0
 }
+# Each net's bumps now stand 70.7 um apart, so the mesh carries current further
+# than in the first pass. Straps of 2.0 um, the widest that M8 and M9 take, at
+# a 5 um pitch give each net 2.5 times the metal of 1.6 um straps every 10 um.
+# The mesh starts a quarter pitch before the first bump, so that three straps
+# of each net pass under every pad.
 set mesh_straps {
-  M8 1.6 3.4 10.0
-  M9 1.6 3.4 10.0
+  M8 2.0 0.5 5.0
+  M9 2.0 0.5 5.0
 }
+set mesh_shift -1.25
 set cut_pitches {M6 0.078 M8 0.114}
 set bump_pitch 50.0
 set bump_pad 16.0
-set bump_offsets {VDD 25.0 VSS 50.0}
+set bump_origin 25.0
 set source_spacing 4.0
 
 # taps
