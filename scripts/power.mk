@@ -11,7 +11,7 @@ POWER_TEST_partial = partial
 POWER_TEST_idle = idle
 power_args = $(shell grep -m1 -e '^+test=$(POWER_TEST_$(1)) ' tb/runs.txt)
 
-.PHONY: power power-selftest
+.PHONY: power power-selftest power-reports power-reports-selftest
 .SECONDARY: $(POWER_RUNS:%=$(POWER_DIR)/%.window) $(POWER_RUNS:%=$(POWER_DIR)/%.activity)
 
 # the bench on both final netlists, with the RTL package for its types
@@ -52,12 +52,13 @@ $(POWER_DIR)/%.activity: $(POWER_DIR)/%.window
 	@touch $@
 
 POWER_MIN_ANNOTATED ?= 0.99
+POWER_PERIOD_PS = 943
 POWER_MAX_OPEN_DRIVERS ?= 0.01
 POWER_ENV = POWER_NETLISTS='$(POWER_NETLISTS)' POWER_TOP_SPEF=$(TOP_SIGNOFF)/parasitics/TT.spef \
   POWER_PARTITION_SPEF=$(PORT_SIGNOFF)/parasitics/TT.spef POWER_LIB_DIR=$(PLATFORM_DIR)/lib/NLDM \
   POWER_SRAM_LIB=$(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib POWER_SRAM_CELL=fakeregfile_128x64 \
   POWER_TOP=hydrus_bsr POWER_PARTITION=hbsr_port POWER_SDC=constraints/hydrus_bsr_func.sdc \
-  POWER_CLOCK=noc_clk POWER_PERIOD=943 POWER_SCOPE=hbsr_tb/dut POWER_MIN_ANNOTATED=$(POWER_MIN_ANNOTATED) \
+  POWER_CLOCK=noc_clk POWER_PERIOD=$(POWER_PERIOD_PS) POWER_SCOPE=hbsr_tb/dut POWER_MIN_ANNOTATED=$(POWER_MIN_ANNOTATED) \
   POWER_MAX_OPEN_DRIVERS=$(POWER_MAX_OPEN_DRIVERS)
 
 # $(call power_analysis,RUN,OUT,ACTIVITY,WINDOW FILE[,SETTINGS]), ACTIVITY without .start.saif and .end.saif
@@ -98,3 +99,40 @@ power-selftest: $(POWER_DIR)/full.activity $(POWER_DIR)/full.summary $(POWER_DIR
 	@awk '/^\*D_NET / && ++nets > 20000 { exit } { print }' $(PORT_SIGNOFF)/parasitics/TT.spef > $(POWER_CUT)/TT.spef
 	@$(call must_fail,power with the partition parasitics cut short,$(POWER_CUT).log,MISS power full: .* without full parasitics. above,\
 	  $(call power_analysis,full,$(POWER_CUT)/full,$(POWER_DIR)/full,$(POWER_DIR)/full.window,POWER_PARTITION_SPEF=$(POWER_CUT)/TT.spef))
+
+# reports of the three runs, from the summaries above
+POWER_REPORT_DIR ?= runs/power
+POWER_RUN ?=
+power_sim_version = $(shell $(SIM) --version)
+
+# $(call power_report,POWER FOLDER,OUT,RUN NAME)
+power_report = $(PYTHON) scripts/power_report.py --power-dir $(1) --out $(2) --run '$(3)' \
+  $(foreach run,$(POWER_RUNS),--bench '$(run)=$(call power_args,$(run))') \
+  --simulator '$(wordlist 2,$(words $(power_sim_version)),$(power_sim_version))' \
+  --partition-netlist $(PORT_SIGNOFF)/layout/final.v --top-netlist $(TOP_SIGNOFF)/layout/final.v \
+  --partition-spef $(PORT_SIGNOFF)/parasitics/TT.spef --top-spef $(TOP_SIGNOFF)/parasitics/TT.spef \
+  --period-ps $(POWER_PERIOD_PS) --build $(BUILD)
+
+power-reports: $(POWER_RUNS:%=$(POWER_DIR)/%.summary)
+	@$(call power_report,$(POWER_DIR),$(POWER_REPORT_DIR),$(POWER_RUN))
+
+# the same inputs with one partition's idle power garbled, and without the idle bench log
+POWER_GARBLED = $(POWER_DIR)/garbled_idle
+POWER_NO_LOG = $(POWER_DIR)/no_idle_log
+power_report_inputs = rm -rf $(1) && mkdir -p $(1) && for run in $(POWER_RUNS); do \
+  for file in summary window bench.log start.log end.log start.saif end.saif; do \
+    ln -s $(abspath $(POWER_DIR))/$$run.$$file $(1)/$$run.$$file; done; done
+power_report_none = [ -z "$$(ls -A $(1)/reports 2>/dev/null)" ] || { echo "power reports written from a bad input"; exit 1; }
+
+power-reports-selftest: $(POWER_RUNS:%=$(POWER_DIR)/%.summary)
+	@$(call power_report_inputs,$(POWER_GARBLED))
+	@rm $(POWER_GARBLED)/idle.summary && sed -f tests/cases/power_idle_summary_nan.sed $(POWER_DIR)/idle.summary \
+	  > $(POWER_GARBLED)/idle.summary
+	@$(call must_fail,power reports with one partition's idle power not a number,$(POWER_GARBLED).log,MISS power report: .*not a power,\
+	  $(call power_report,$(POWER_GARBLED),$(POWER_GARBLED)/reports,selftest))
+	@$(call power_report_none,$(POWER_GARBLED))
+	@$(call power_report_inputs,$(POWER_NO_LOG))
+	@rm $(POWER_NO_LOG)/idle.bench.log
+	@$(call must_fail,power reports without the idle bench log,$(POWER_NO_LOG).log,MISS power report: .*idle.bench.log: No such,\
+	  $(call power_report,$(POWER_NO_LOG),$(POWER_NO_LOG)/reports,selftest))
+	@$(call power_report_none,$(POWER_NO_LOG))

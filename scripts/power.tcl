@@ -262,21 +262,24 @@ puts $summary "pins $pins"
 puts $summary "annotated $annotated"
 puts $summary "design $design_total"
 
-# SRAM macros apart, with the share of the window that each enable is high
+# SRAM macros apart, with the share of the window that each enable is high and its times in ps
 set srams {}
 foreach sram [get_cells -hierarchical -filter "ref_name == $::env(POWER_SRAM_CELL)" *] {
   set name [plain [get_full_name $sram]]
   lappend srams $name
   set enables {}
+  set enable_lines {}
   foreach pin {ren_in wen_in} {
     set key [plain [get_full_name [get_nets -of_objects [get_pins [get_full_name $sram]/$pin]]]]
     if {![dict exists $net_activity $key]} {
       miss "no activity at $name/$pin"
     }
-    lassign [dict get $net_activity $key] t0 t1
+    lassign [dict get $net_activity $key] t0 t1 tx tc
     lappend enables [format %.6f [expr {double($t1) / $window}]]
+    lappend enable_lines "enable $name $pin $t0 $t1 $tx $tc"
   }
   puts $summary "sram $name [dict get $totals $name] [join $enables]"
+  puts $summary [join $enable_lines \n]
 }
 
 set groups [dict create top 0.0]

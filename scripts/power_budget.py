@@ -11,6 +11,7 @@ PARTIAL_SHARE = 0.60
 SRAM_FULL_RATE_MW = 1.5
 
 RUNS = (("full", "full load"), ("partial", "partial load"), ("idle", "idle"))
+ENABLE_PINS = ("ren_in", "wen_in")
 
 
 class Unreadable(Exception):
@@ -34,7 +35,7 @@ def read_summary(path, run):
             lines = source.read().splitlines()
     except OSError as error:
         raise Unreadable(f"{path}: {error.strerror}")
-    summary = {"cells": {}, "srams": {}}
+    summary = {"cells": {}, "srams": {}, "enables": {}}
     for line in lines:
         words = line.split()
         if not words:
@@ -56,6 +57,9 @@ def read_summary(path, run):
             if read_rate > 1 or write_rate > 1:
                 raise Unreadable(f"{path}: an enable share above 1 in: {line}")
             summary["srams"][values[0]] = (liberty_mw, read_rate, write_rate)
+        elif key == "enable" and len(values) == 6:
+            times = tuple(int(number(value, path, line)) for value in values[2:])
+            summary["enables"][tuple(values[:2])] = times
         else:
             raise Unreadable(f"{path}: unparsed line: {line}")
     for key in ("workload", "window", "pins", "annotated", "design"):
@@ -70,11 +74,27 @@ def read_summary(path, run):
     if not summary["srams"]:
         raise Unreadable(f"{path}: no SRAM lines")
 
+    # T0, T1 and TX of each enable cover the window exactly
+    window_ps = 1000 * (summary["window"][1] - summary["window"][0])
+    for name in summary["srams"]:
+        for pin in ENABLE_PINS:
+            if (name, pin) not in summary["enables"]:
+                raise Unreadable(f"{path}: no enable line for {name} {pin}")
+            if sum(summary["enables"][name, pin][:3]) != window_ps:
+                raise Unreadable(f"{path}: the times of {name} {pin} do not add up to the window")
+    if len(summary["enables"]) != len(ENABLE_PINS) * len(summary["srams"]):
+        raise Unreadable(f"{path}: enable lines for an instance without an SRAM line")
+
     # every leaf instance lands in exactly one part, so the parts add up to the design
     parts_mw = sum(summary["cells"].values()) + sum(liberty for liberty, _, _ in summary["srams"].values())
     if abs(parts_mw - summary["design"]) > 1e-3 * summary["design"]:
         raise Unreadable(f"{path}: the parts add up to {parts_mw:.3f} mW, the design to {summary['design']:.3f} mW")
     return summary
+
+
+def unsettled_enables(summary):
+    """Enables that are unknown for some of the window or that toggle in it."""
+    return sorted(key for key, (_, _, unknown, toggles) in summary["enables"].items() if unknown or toggles)
 
 
 def sram_mw(read_rate, write_rate):
@@ -132,10 +152,15 @@ def main():
               f"of full load {standard['full']:.3f} mW, limit {100 * limit:.0f}%")
 
     enabled = [name for name, (_, read, write) in summaries["idle"]["srams"].items() if read > 0 or write > 0]
+    unsure = unsettled_enables(summaries["idle"])
     if enabled:
         misses += 1
         print(f"MISS power idle: {len(enabled)} SRAMs enabled in the idle window, {enabled[0]} first")
-    else:
+    if unsure:
+        misses += 1
+        print(f"MISS power idle: {len(unsure)} SRAM enables unknown or toggling in the idle window, "
+              f"{' '.join(unsure[0])} first")
+    if not enabled and not unsure:
         print("pass power idle: no SRAM enabled in the idle window")
     return 1 if misses else 0
 

@@ -1,0 +1,1 @@
+s/^cells u_port3 .*/cells u_port3 -nan/
