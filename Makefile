@@ -9,6 +9,7 @@ include scripts/checks.mk
 include scripts/timing.mk
 include scripts/ir.mk
 include scripts/power.mk
+include flow/views.mk
 
 SLOW_LIBS = $(addprefix $(FLOW_HOME)/platforms/asap7/lib/NLDM/, \
   asap7sc7p5t_AO_LVT_SS_nldm_211120.lib.gz asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz \

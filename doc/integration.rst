@@ -1,0 +1,322 @@
+Hydrus-BSR integration
+======================
+
+Hydrus-BSR is delivered as the hard block ``hydrus_bsr``, 340.362 x 376.380 um in ASAP7, which holds six copies of the hardened partition ``hbsr_port``. Its function, ports and registers are given in the Hydrus-BSR specification and the Hydrus-BSR interface document. This manual gives what the chip needs to place, clock, reset, supply and test the block. Measured figures come from the views of the layouts of runs P8 (partition) and T14 (top), built by ``make views``, unless another run is named, and they change with each layout.
+
+
+Views and corners
+-----------------
+
+The views are listed in the Hydrus-BSR views document. The chip uses the top's GDS, abstract LEF, timing models, netlists, SPEF and constraints. The partition's views are delivered as well, for timing the block flat.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 66
+
+   * - Corner
+     - Conditions
+     - Use in sign-off
+   * - SS
+     - 0.63 V, 100 C
+     - setup and hold, with 5% on-chip variation on cells and wires
+   * - TT
+     - 0.70 V, 25 C
+     - power
+   * - FF
+     - 0.77 V, 0 C
+     - hold, with 5% on-chip variation
+
+Each corner has a timing model for the functional mode ``func`` and one for the scan shift mode ``shift``, and a set of constraints for each mode. The models carry the block's own derates in their checks, and their delay arcs are meant to be derated by the chip like its own cells (0.95 early and 1.05 late in the block's sign-off). Times are in ps and capacitances in fF throughout.
+
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 12 60
+
+   * - Clock
+     - Pin
+     - Period
+     - Domain
+   * - ``noc_clk``
+     - west edge
+     - 943 ps
+     - partitions, crossbar, exclusive monitor, noc side of the registers
+   * - ``pclk``
+     - west edge
+     - 10 ns
+     - APB side of the registers, asynchronous to ``noc_clk``
+   * - shift
+     - both clock pins
+     - 10 ns
+     - scan shift, driven by the tester on ``noc_clk`` and ``pclk``
+
+The top's tree takes ``noc_clk`` from its pin to the spine, the east column and the clock pin of each partition, where a second tree inside the partition starts behind the partition's root clock gate. ``pclk`` has a small tree of its own in the register block. The two clocks have no phase relation, and every value that crosses between them does so through a handshake. The crossings assume a ``pclk`` of about 70 MHz or faster (Hydrus-BSR specification, Resets).
+
+Every port budget counts from the mean clock arrival at the block's registers, not from the clock pin. The chip's tree must therefore reach the block's clock pin earlier than the registers that the block talks to, by the block's mean insertion delay. The timing models carry the insertion delay in their clock arcs. The table gives the latency from the clock pin with an ideal edge, as in the models (the model sessions of ``make views`` print the means, and the earliest and latest register are the models' clock tree arcs).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 10 20 25 25
+
+   * - Clock
+     - Corner
+     - Mean arrival (ps)
+     - Earliest register (ps)
+     - Latest register (ps)
+   * - ``noc_clk``
+     - SS
+     - 495.8
+     - 295.6
+     - 569.9
+   * - ``noc_clk``
+     - TT
+     - 368.7
+     - 221.8
+     - 421.4
+   * - ``noc_clk``
+     - FF
+     - 295.9
+     - 178.8
+     - 336.6
+   * - ``pclk``
+     - SS
+     - 92.3
+     - 89.6
+     - 95.0
+   * - ``pclk``
+     - TT
+     - 70.6
+     - 68.5
+     - 72.7
+   * - ``pclk``
+     - FF
+     - 58.6
+     - 56.9
+     - 60.5
+
+The mean counts the top's own registers. The earliest and latest registers of ``noc_clk`` include the partitions' registers, whose own mean lies 238.0, 176.5 and 141.8 ps behind the partition's clock pin at SS, TT and FF. The block's sign-off drives each clock pin with a BUFx4 of the kit, which moves the mean about 22 ps later at SS (453.8 ps against 431.5 ps from an ideal edge on the layout of run T13).
+
+The block expects the following of each clock source.
+
+* The jitter of the source and the skew between the chip's registers and the block's mean arrival stay within the clock uncertainty that the block was signed off with, 30 ps for setup and 8 ps for hold.
+* The pin is driven at least as strongly as by a BUFx4 of the kit. The pins load 12.4 fF (``noc_clk``) and 8.3 fF (``pclk``) at SS.
+* High and low pulses are at least 116 and 175 ps on ``noc_clk`` and 71 and 67 ps on ``pclk`` at SS, the models' pulse width limits.
+* Both clocks run while either reset is asserted.
+
+
+Resets
+------
+
+``noc_rst_n`` and ``presetn`` are asynchronous and active low, and each is synchronized inside the block in its own domain (Hydrus-BSR specification, Resets).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 64
+
+   * - Reset
+     - Minimum low
+     - Timing inside the block
+   * - ``noc_rst_n``
+     - 16 ``noc_clk`` cycles
+     - at most 943 ps from the pin to the first stage of each of the seven synchronizers, so that they release within one cycle of each other. No hold requirement.
+   * - ``presetn``
+     - 4 ``pclk`` cycles
+     - at most 10 ns from the pin to the first stage of its synchronizers. No hold requirement.
+
+The resets may be asserted and released in any order and either one alone. The outcome at the ports for each case is given in the Hydrus-BSR interface document (Reset behaviour). After ``noc_rst_n`` the AXI ready outputs stay low until the APB side has sent the configuration again, and the block then serves traffic with the granule that CTRL holds. After both resets the granule is 256 B.
+
+``test_mode`` must be 0 in operation. At 1 it bypasses the reset synchronizers, so that the tester drives both resets straight from the pins, and the resets are then timed like the scan inputs (see Scan).
+
+
+Port budgets
+------------
+
+The table gives what the block assumes at each interface, counted from the mean clock arrival of the named clock at the block's registers. An input may change from that edge on (minimum input delay 0) and must be stable at the input budget after it. An output holds its value for at least the 8 ps of hold uncertainty after the edge (minimum output delay 0) and is stable at the period less 30 ps less the output budget.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 14 16 20 24
+
+   * - Ports
+     - Clock
+     - Input budget
+     - Outputs stable after
+     - Driver assumed
+     - Load assumed on outputs
+   * - ``s*_axi_*``
+     - ``noc_clk``
+     - 470 ps
+     - 443 ps
+     - BUFx4
+     - 10 fF
+   * - ``m*_axi_*``
+     - ``noc_clk``
+     - 375 ps
+     - 538 ps
+     - BUFx4
+     - 5 fF
+   * - ``apb_*``
+     - ``pclk``
+     - 5 ns
+     - 4.97 ns
+     - BUFx2
+     - 5 fF
+   * - ``scan_in``, ``scan_out`` in ``func``
+     - as the chain
+     - 100 ps
+     - 813 ps (``noc_clk``), 9.87 ns (``pclk``)
+     - BUFx4
+     - 5 fF
+   * - ``scan_in``, ``scan_out``, ``noc_rst_n``, ``presetn`` in ``shift``
+     - as the chain
+     - 2 ns
+     - 7.97 ns
+     - BUFx4
+     - 5 fF
+
+The budgets of the top are those of the requirements, and the partitions' budgets inside are derived from them (Hydrus-BSR specification, Port budgets). No path runs from an input to an output inside the block. The AXI and APB ports keep their budgets in ``shift``. Chain 3 and ``presetn`` count from ``pclk``, the other chains and ``noc_rst_n`` from ``noc_clk``.
+
+The standalone constraints express each budget with ``-reference_pin`` on the register whose clock arrival lies nearest the mean at that corner. A chip timing the block from its netlist and SPEF reads the constraints of the corner in use.
+
+
+Pins
+----
+
+Every signal pin lies on the die edge. Exact shapes are in the LEF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 12 22 16
+
+   * - Pins
+     - Edge
+     - Span along the edge (um)
+     - Layers
+   * - ``s0_axi_*``, ``s1_axi_*``, ``s2_axi_*``
+     - north
+     - 5.9 to 86.8, 112.1 to 193.2, 218.4 to 299.4
+     - M5, M7
+   * - ``s3_axi_*``, ``s4_axi_*``, ``s5_axi_*``
+     - south
+     - as the north ports
+     - M5, M7
+   * - ``m0_axi_*``
+     - east
+     - 282.3 to 314.2
+     - M4, M6
+   * - ``m1_axi_*``
+     - east
+     - 188.3 to 222.2
+     - M4, M6
+   * - ``m2_axi_*``
+     - east
+     - 145.8 to 188.2
+     - M4, M6
+   * - ``m3_axi_*``
+     - east
+     - 62.2 to 94.1
+     - M4, M6
+   * - ``apb_*``, ``noc_clk``, ``pclk``, ``noc_rst_n``, ``presetn``, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - west
+     - 150.6 to 225.8
+     - M4, M6
+
+Spans count from the south-west corner. Each initiator port sits across the edge strip from its partition, and each channel port beside its channel slice in the east column. The abstract blocks M1 to M9 over the whole outline, so nothing of the chip routes across the block.
+
+
+Supplies
+--------
+
+The block has one supply pair, VDD and VSS. Their pins in the LEF are the top's M9 straps, 2.0 um wide, every 5 um for each supply, running the full height of the block. The bumps are not drawn in the layout. The chip places one bump array over the whole block.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Value
+   * - pitch
+     - 50 um in both directions
+   * - first bump
+     - at (25, 25) um from the south-west corner
+   * - array
+     - 7 columns and 7 rows, 49 bumps
+   * - supplies
+     - VDD and VSS alternating as on a checkerboard. The bump at column i and row j, counted from 0 at the first bump, is VDD where i + j is even, so 25 are VDD and 24 VSS.
+   * - pad
+     - 16 um on M9, centred on the bump. Three straps of each supply pass under every pad.
+
+Static IR drop must stay within 3% per rail at 1.25 times full-load power, 2.4% at full-load power. Of the 2.4% the top takes 2.0% from the bumps to the partitions' supply pins, and each partition 0.4% from its pins to its cells. The block's sign-off feeds each bump at the nominal supply, so the drop in the package and the bumps comes on top and belongs to the chip. The drop measured at the partition was 0.287% on the first pass's layout at full-load power (run I2). The top's drop with the bump array is recorded in run T14.
+
+
+Scan
+----
+
+The block has 31 scan chains, each in one clock domain, between ``scan_in[30:0]`` and ``scan_out[30:0]``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 26 18 32
+
+   * - Scan ports
+     - Chains
+     - Clock
+     - Flops a chain (run K2)
+   * - 0, 1, 2, 28, 29, 30
+     - the top's own
+     - ``noc_clk``
+     - 2,089 to 2,090
+   * - 3
+     - the top's own, the register block
+     - ``pclk``
+     - 141
+   * - 4p + 4 to 4p + 7
+     - ``u_port<p>``, four each
+     - ``noc_clk``
+     - 2,226 to 2,227
+
+The longest chain is 2,227 flops, so a load takes 2,227 shift cycles, 22.3 us at 10 ns. Some chains invert, because the kit's scan flop has an inverting output only, and the scan check lists each chain's parity.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 14 54
+
+   * - Pin
+     - ``func``
+     - ``shift``
+     - Role
+   * - ``scan_en``
+     - 0
+     - 1
+     - selects the scan input of every flop and opens every clock gate through its test enable
+   * - ``test_mode``
+     - 0
+     - 1
+     - bypasses the reset synchronizers
+   * - ``noc_clk``, ``pclk``
+     - 943 ps, 10 ns
+     - 10 ns
+     - shift clock from the tester on both pins
+
+In ``shift`` the tester's timing at the pins is that of the table under Port budgets. ``scan_in``, ``noc_rst_n`` and ``presetn`` must be stable 2 ns after the clock edge at the mean arrival and may change from that edge on, and ``scan_out`` is stable 7.97 ns after it. ``scan_en`` and ``test_mode`` are held constant in each mode's constraints, so their changes are not timed. No capture mode is constrained.
+
+
+Registers
+---------
+
+The registers are given in the Hydrus-BSR interface document (Registers). Six 32-bit registers sit in the ``pclk`` domain at byte offsets 0x000 to 0x014 of the APB port. CTRL sets the interleave granule, and a write to it is applied at a drain point (Granule change).
+
+
+Known limitations
+-----------------
+
+* The kit's SRAM (``fakeregfile_128x64``) has a typical model only, which the block uses at every corner with twice the on-chip variation of the cells. Every timing figure through the 30 SRAMs is therefore an estimate, among them the partition's internal setup and hold at SS and FF and the minimum period in the models. The drop figures and the power budgets take each SRAM at 1.5 mW at full rate, also an estimate.
+* The top's timing model gives the outputs that are launched inside the partitions (``s<N>_axi_*``) 10 to 13 ps early at SS and 5 to 6 ps at FF against timing of the top's netlist (``make views-check``, layout of T14). Setup at the chip on those outputs needs that margin. Outputs launched by the top's own registers agree within 1 ps.
+* The timing models leave out path exceptions that have ``-to`` or ``-through``. The clock-to-clock bounds lie inside the block, but in ``shift`` the model of the top has a setup and hold arc from ``presetn`` to ``noc_clk`` that the constraints do not ask for. ``presetn`` is asynchronous to ``noc_clk`` there.
+* The inputs ``apb_pwdata[31:3]``, which no register reads, have pin shapes and labels in the GDS but no metal under them (``make views-check``).
+* The three SPEF files of a level hold one extraction, since the kit has one set of extraction rules.
+* The timing models hold no power or noise data.
+* The physical netlist has not been through LVS, and the top's abstract has not been placed in a design above it.

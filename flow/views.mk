@@ -1,0 +1,138 @@
+VIEWS_DIR = $(BUILD)/views
+VIEWS_CHECK_DIR = $(VIEWS_DIR)/check
+VIEW_LEVELS = hbsr_port hydrus_bsr
+VIEW_MODES = func shift
+
+# $(call view_session,LEVEL,SCRIPT,SDC,LOG[,MORE VARIABLES])
+view_session = $(call layout,$(2),$(VIEWS_DIR)/$(1),$(BUILD)/$(1)/final.v,$(3),$(4),\
+  LEVEL=$(1) LAYOUT_DIR=$(abspath $(BUILD)/$(1)) PARTITION_DIR=$(abspath $(VIEWS_DIR)/hbsr_port) CORNERS='$(VIEW_CORNERS)' $(5))
+
+# $(call model_name,LEVEL,MODE,CORNER)
+model_name = $(VIEWS_DIR)/$(1)/$(1)_$(if $(filter func,$(2)),,$(2)_)$(3).lib
+
+level_views = $(addprefix $(VIEWS_DIR)/$(1)/$(1),.gds .lef .v _physical.v) \
+  $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(1)/$(1)_$(corner).spef) \
+  $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),\
+    $(call model_name,$(1),$(mode),$(corner)) $(VIEWS_DIR)/$(1)/$(1)_$(mode)_$(corner).sdc))
+
+.PHONY: views views-check views-check-selftest $(addprefix views-,$(VIEW_LEVELS))
+views: $(addprefix views-,$(VIEW_LEVELS))
+
+# the views of one level, from its final layout
+# $(call views_of_level,LEVEL,VIEWS OF THE LEVEL BELOW)
+define views_of_level
+views-$(1): $(call level_views,$(1))
+
+# The final stage writes the database first and the GDS from its DEF after it, so a GDS older than the
+# database belongs to an earlier layout.
+$(VIEWS_DIR)/$(1)/$(1).gds: $(BUILD)/$(1)/final.odb
+	@mkdir -p $$(@D)
+	@test $(BUILD)/$(1)/final.gds -nt $$< || { echo "$(BUILD)/$(1)/final.gds is older than $$<"; exit 1; }
+	cp $(BUILD)/$(1)/final.gds $$@
+
+$(VIEWS_DIR)/$(1)/$(1).lef: $(BUILD)/$(1)/final.odb flow/views/abstract.tcl $(2)
+	$$(call view_session,$(1),flow/views/abstract.tcl,constraints/$(1).sdc,abstract)
+
+$(VIEWS_DIR)/$(1)/$(1).v $(VIEWS_DIR)/$(1)/$(1)_physical.v &: $(BUILD)/$(1)/final.odb flow/views/netlist.tcl $(2)
+	$$(call view_session,$(1),flow/views/netlist.tcl,constraints/$(1).sdc,netlist)
+
+$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(1)/$(1)_$(corner).spef) &: $(BUILD)/$(1)/final.odb flow/views/parasitics.tcl $(2)
+	$$(call view_session,$(1),flow/views/parasitics.tcl,constraints/$(1).sdc,parasitics)
+endef
+
+# one model and one set of constraints a session, for one mode at one corner
+# $(call mode_of_level,LEVEL,MODE,CORNER,VIEWS OF THE LEVEL BELOW)
+define mode_of_level
+$(call model_name,$(1),$(2),$(3)): $(BUILD)/$(1)/final.odb $(VIEWS_DIR)/$(1)/$(1)_$(3).spef constraints/$(1).sdc \
+    flow/views/liberty.tcl $(4)
+	$$(call view_session,$(1),flow/views/liberty.tcl,constraints/$(1).sdc,liberty_$(2)_$(3),MODE=$(2) CORNER=$(3))
+
+$(VIEWS_DIR)/$(1)/$(1)_$(2)_$(3).sdc: $(BUILD)/$(1)/final.odb $(VIEWS_DIR)/$(1)/$(1)_$(3).spef constraints/$(1).sdc \
+    constraints/$(1)_$(2).sdc flow/views/sdc.tcl $(4)
+	$$(call view_session,$(1),flow/views/sdc.tcl,constraints/$(1)_$(2).sdc,sdc_$(2)_$(3),MODE=$(2) CORNER=$(3))
+endef
+
+# the top is read against the partition's own views, and each mode against the partition's model of that mode
+PARTITION_VIEWS = $(VIEWS_DIR)/hbsr_port/hbsr_port.lef \
+  $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(call model_name,hbsr_port,$(mode),$(corner))))
+
+$(eval $(call views_of_level,hbsr_port,))
+$(eval $(call views_of_level,hydrus_bsr,$(PARTITION_VIEWS)))
+$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),\
+  $(eval $(call mode_of_level,hbsr_port,$(mode),$(corner),))\
+  $(eval $(call mode_of_level,hydrus_bsr,$(mode),$(corner),$(PARTITION_VIEWS)))))
+
+# checks on the views
+# $(call views_timer,SCRIPT,LOG,VARIABLES)
+views_timer = mkdir -p $(VIEWS_CHECK_DIR) && FLOW_DIR=$(abspath flow) OUT_DIR=$(abspath $(VIEWS_CHECK_DIR)) \
+  PLATFORM_DIR=$(PLATFORM_DIR) $(3) $(PNR) $(abspath $(1)) > $(2) 2>&1; \
+  status=$$?; grep -E '^(MISS|netlist |model check|sdc check)' $(2); \
+  [ $$status -eq 0 ] || { grep -q '^MISS' $(2) || tail -20 $(2); exit 1; }
+
+# LEF pins against the GDS
+# $(call views_pins,LEF,GDS,LOG)
+views_pins = mkdir -p $(VIEWS_CHECK_DIR) && $(PYTHON) flow/views/check_pins.py --lef $(1) --gds $(2) \
+  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt > $(3) 2>&1; status=$$?; cat $(3); exit $$status
+
+# Each level's models against timing of its routed netlist and SPEF at a few pins of every interface, flat for the
+# partition and with the partition's models at the top. Differences were within 0.5 ps when the check was written.
+MODEL_CHECK_PINS_hbsr_port = s_axi_awvalid s_axi_arvalid s_axi_wdata[0] spn_r_valid spn_r_data[64] spn_b_valid \
+  spn_x_pass cfg_granule[0] spn_w_credit[0] spn_ar_credit[1] s_axi_rvalid s_axi_rdata[0] s_axi_awready spn_ar_valid \
+  spn_w_data[0] sts_idle
+MODEL_CHECK_PINS_hydrus_bsr = s0_axi_awvalid s5_axi_wdata[127] s2_axi_arvalid m0_axi_rvalid m3_axi_rdata[0] \
+  m1_axi_bvalid s0_axi_rvalid s4_axi_rdata[64] s1_axi_awready m0_axi_arvalid m2_axi_wdata[0] m3_axi_rready
+MODEL_CHECK_CORNERS = SS FF
+MODEL_TOLERANCE = 2
+
+# $(call model_check,LEVEL,CORNER,MODEL,LOG)
+model_check = $(call views_timer,flow/views/check_model_netlist.tcl,$(4).netlist,LEVEL=$(1) CORNER=$(2) \
+    VIEWS=$(abspath $(VIEWS_DIR)/$(1)) PARTITION_DIR=$(abspath $(VIEWS_DIR)/hbsr_port) SDC=$(abspath constraints/$(1).sdc) \
+    CHECK_CLOCK=noc_clk CHECK_PINS='$(MODEL_CHECK_PINS_$(1))') && \
+  $(call views_timer,flow/views/check_model.tcl,$(4),LEVEL=$(1) CORNER=$(2) VIEWS=$(abspath $(VIEWS_DIR)/$(1)) \
+    MODEL=$(abspath $(3)) CHECK_CLOCK=noc_clk CHECK_TOLERANCE=$(MODEL_TOLERANCE))
+
+# Each level timed from its netlist, SPEF and standalone constraints, against the same with the flow's constraints.
+# They differ only in how the constraints are written, so the slacks must agree to the rounding of the numbers.
+SDC_CHECK_CORNERS = SS FF
+SDC_TOLERANCE = 0.05
+
+# $(call sdc_check,LEVEL,MODE,CORNER,STANDALONE SDC,LOG)
+sdc_check = $(call views_timer,flow/views/check_sdc.tcl,$(5).flow,LEVEL=$(1) MODE=$(2) CORNER=$(3) \
+    VIEWS=$(abspath $(VIEWS_DIR)/$(1)) PARTITION_DIR=$(abspath $(VIEWS_DIR)/hbsr_port) \
+    SDC=$(abspath constraints/$(1)_$(2).sdc)) && \
+  $(call views_timer,flow/views/check_sdc.tcl,$(5),LEVEL=$(1) MODE=$(2) CORNER=$(3) \
+    VIEWS=$(abspath $(VIEWS_DIR)/$(1)) PARTITION_DIR=$(abspath $(VIEWS_DIR)/hbsr_port) SDC=$(abspath $(4)) \
+    REFERENCE=$(abspath $(VIEWS_CHECK_DIR))/sdc_$(1)_$(2)_$(3).txt CHECK_TOLERANCE=$(SDC_TOLERANCE))
+
+views-check: views
+	@status=0; \
+	$(foreach level,$(VIEW_LEVELS),\
+	  ( $(call views_pins,$(VIEWS_DIR)/$(level)/$(level).lef,$(VIEWS_DIR)/$(level)/$(level).gds,\
+	    $(VIEWS_CHECK_DIR)/pins_$(level).log) ) || status=1;) \
+	$(foreach level,$(VIEW_LEVELS),$(foreach corner,$(MODEL_CHECK_CORNERS),\
+	  ( $(call model_check,$(level),$(corner),$(VIEWS_DIR)/$(level)/$(level)_$(corner).lib,\
+	    $(VIEWS_CHECK_DIR)/model_$(level)_$(corner).log) ) || status=1;)) \
+	$(foreach level,$(VIEW_LEVELS),$(foreach mode,$(VIEW_MODES),$(foreach corner,$(SDC_CHECK_CORNERS),\
+	  ( $(call sdc_check,$(level),$(mode),$(corner),$(VIEWS_DIR)/$(level)/$(level)_$(mode)_$(corner).sdc,\
+	    $(VIEWS_CHECK_DIR)/sdc_$(level)_$(mode)_$(corner).log) ) || status=1;))) \
+	exit $$status
+
+# bad inputs that each check must fail
+VIEWS_BAD = $(VIEWS_CHECK_DIR)/bad
+
+views-check-selftest: views-hbsr_port
+	@mkdir -p $(VIEWS_BAD)
+	@awk '/^  PIN s_axi_awvalid$$/ { moved = 1 } moved && $$1 == "RECT" { $$2 += 1; $$4 += 1; moved = 0 } { print }' \
+	  $(VIEWS_DIR)/hbsr_port/hbsr_port.lef > $(VIEWS_BAD)/pin_moved.lef
+	@$(call must_fail,pin check with one LEF pin moved by 1 um,$(VIEWS_BAD)/pin_moved.log,MISS pins hbsr_port: s_axi_awvalid: no GDS pin,\
+	  $(call views_pins,$(VIEWS_BAD)/pin_moved.lef,$(VIEWS_DIR)/hbsr_port/hbsr_port.gds,$(VIEWS_BAD)/pin_moved.check))
+	@awk '/^  PIN cfg_drain$$/ { dropped = 1 } !dropped { print } /^  END cfg_drain$$/ { dropped = 0 }' \
+	  $(VIEWS_DIR)/hbsr_port/hbsr_port.lef > $(VIEWS_BAD)/pin_dropped.lef
+	@$(call must_fail,pin check with one LEF pin left out,$(VIEWS_BAD)/pin_dropped.log,MISS pins hbsr_port: label cfg_drain .* no such pin,\
+	  $(call views_pins,$(VIEWS_BAD)/pin_dropped.lef,$(VIEWS_DIR)/hbsr_port/hbsr_port.gds,$(VIEWS_BAD)/pin_dropped.check))
+	@$(call must_fail,model check with the slow model given as the fast one,$(VIEWS_BAD)/model_slow_as_fast.log,MISS model check hbsr_port FF: .* hold,\
+	  $(call model_check,hbsr_port,FF,$(VIEWS_DIR)/hbsr_port/hbsr_port_SS.lib,$(VIEWS_BAD)/model_slow_as_fast.check))
+	@sed 's/ -reference_pin \[get_pins {[^}]*}\]//' $(VIEWS_DIR)/hbsr_port/hbsr_port_func_SS.sdc \
+	  > $(VIEWS_BAD)/no_reference_pins.sdc
+	@$(call must_fail,constraints check with the reference pins left out,$(VIEWS_BAD)/no_reference_pins.log,MISS sdc check hbsr_port func SS: s_axi_,\
+	  $(call sdc_check,hbsr_port,func,SS,$(VIEWS_BAD)/no_reference_pins.sdc,$(VIEWS_BAD)/no_reference_pins.check))

@@ -1,0 +1,107 @@
+# The model in a wrapper that joins every pin to a port of the same name, with
+# ideal clock and data edges at the ports as in the netlist's run, against that
+# run's figures at the same pins.
+
+set out $::env(OUT_DIR)
+set level $::env(LEVEL)
+set corner $::env(CORNER)
+set tolerance $::env(CHECK_TOLERANCE)
+
+proc miss {message} {
+  puts "MISS model check $::level $::corner: $message"
+  exit 1
+}
+
+# wrapper, from the ports of the level's netlist
+set channel [open $::env(VIEWS)/$level.v]
+set text [read $channel]
+close $channel
+if {![regexp "module $level \\((\[^)\]*)\\);" $text -> port_list]} {
+  miss "no module header in $::env(VIEWS)/$level.v"
+}
+set declarations [join [regexp -all -inline -line {^\s*(?:input|output|inout)\s[^;]*;} $text] \n]
+unset text
+set ports [lmap name [split $port_list ,] { string trim $name }]
+set wrapper $out/${level}_model_wrapper.v
+set channel [open $wrapper w]
+puts $channel "module ${level}_wrapper ([join $ports {, }]);"
+puts $channel [string trim $declarations]
+puts $channel "  $level u_model ([join [lmap name $ports { format ".%s(%s)" $name $name }] {, }]);"
+puts $channel "endmodule"
+close $channel
+
+read_liberty $::env(MODEL)
+read_verilog $wrapper
+link_design ${level}_wrapper
+puts "model $level $corner: [file tail $::env(MODEL)] in a wrapper of [llength $ports] ports"
+
+# Ideal edges at the ports. The model's checks hold the level's own derates,
+# and its delay arcs are derated by the level above like its own cells, as the
+# top's constraints do.
+set clock_port [get_ports $::env(CHECK_CLOCK)]
+create_clock -name model_clock -period 1000 $clock_port
+set_propagated_clock [all_clocks]
+set data_inputs [lsearch -all -inline -not [all_inputs] $clock_port]
+set_input_delay 0 -clock model_clock $data_inputs
+set_output_delay 0 -clock model_clock [all_outputs]
+set_load 5 [all_outputs]
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+
+set channel [open $out/netlist_${level}_$corner.txt]
+set rows [split [string trim [read $channel]] \n]
+close $channel
+if {![llength $rows]} {
+  miss "no figures of the netlist"
+}
+set report [open $out/model_${level}_$corner.rpt w]
+puts $report [format "%-24s %-6s %10s %10s %8s" pin arc netlist model diff]
+set worst 0.0
+set faults {}
+foreach row $rows {
+  if {[llength $row] != 3} {
+    miss "unparsed line of netlist_${level}_$corner.txt: $row"
+  }
+  lassign $row name arc expected
+  set port [get_ports $name]
+  switch $arc {
+    setup {
+      set path [lindex [find_timing_paths -from $port -path_delay max -sort_by_slack] 0]
+      set value [expr {$path eq "" ? "" : 1000 - [get_property $path slack]}]
+    }
+    hold {
+      set path [lindex [find_timing_paths -from $port -path_delay min -sort_by_slack] 0]
+      set value [expr {$path eq "" ? "" : -[get_property $path slack]}]
+    }
+    late - early {
+      set path [lindex [find_timing_paths -to $port -path_delay [expr {$arc eq "late" ? "max" : "min"}] -sort_by_slack] 0]
+      set value [expr {$path eq "" ? "" : [get_property $path arrival]}]
+    }
+    default {
+      miss "unknown arc $arc"
+    }
+  }
+  if {$value eq ""} {
+    lappend faults "$name $arc: no arc in the model"
+    puts $report [format "%-24s %-6s %10.2f %10s" $name $arc $expected none]
+    continue
+  }
+  set difference [expr {$value - $expected}]
+  puts $report [format "%-24s %-6s %10.2f %10.2f %8.2f" $name $arc $expected $value $difference]
+  if {abs($difference) > abs($worst)} {
+    set worst $difference
+  }
+  if {abs($difference) > $tolerance} {
+    lappend faults [format "%s %s: model %.2f ps, netlist %.2f ps" $name $arc $value $expected]
+  }
+}
+close $report
+foreach fault $faults {
+  puts "MISS model check $level $corner: $fault, beyond $tolerance ps"
+}
+puts [format "model check %s %s: %d arcs, largest difference %.2f ps (tolerance %s ps), see %s" \
+  $level $corner [llength $rows] $worst $tolerance $out/model_${level}_$corner.rpt]
+if {[llength $faults]} {
+  exit 1
+}

@@ -1,0 +1,63 @@
+# Timing of the level's routed netlist and SPEF at its pins, flat for the
+# partition and with the partition's models at the top, in the terms of a
+# timing model's arcs: setup and hold of each input against the clock pin, and
+# the late and early arrival at each output. Each is taken from the worst path
+# at the pin, with the clock uncertainty set to 0 since a model leaves it to
+# the level above.
+
+set flow $::env(FLOW_DIR)
+set out $::env(OUT_DIR)
+set level $::env(LEVEL)
+set corner $::env(CORNER)
+source $flow/$level/settings.tcl
+source $flow/common/platform.tcl
+source $flow/common/checks.tcl
+
+proc miss {message} {
+  puts "MISS model check $::level $::corner: $message"
+  exit 1
+}
+
+read_verilog $::env(VIEWS)/$level.v
+if {![link_design -no_black_boxes $level]} {
+  miss "link incomplete"
+}
+read_spef $::env(VIEWS)/${level}_$corner.spef
+set ::sdc_mode func
+set ::sdc_no_drivers 1
+set ::clock_tree_built 1
+read_sdc_strict $::env(SDC)
+set_clock_uncertainty 0 [all_clocks]
+
+set period [get_property [get_clocks $::env(CHECK_CLOCK)] period]
+set channel [open $out/netlist_${level}_$corner.txt w]
+foreach name $::env(CHECK_PINS) {
+  set port [get_ports $name]
+  if {[get_property $port direction] eq "input"} {
+    foreach side {max min} arc {setup hold} {
+      set path [lindex [find_timing_paths -from $port -path_delay $side -sort_by_slack] 0]
+      if {$path eq ""} {
+        miss "no $side path from $name"
+      }
+      set external [get_property [lindex [get_property $path points] 0] arrival]
+      set data [expr {[get_property $path arrival] - $external}]
+      # setup: data delay less the capture clock's time left; hold the other way round
+      if {$side eq "max"} {
+        set value [expr {$data - ([get_property $path required] - $period)}]
+      } else {
+        set value [expr {[get_property $path required] - $data}]
+      }
+      puts $channel [format "%s %s %.2f" $name $arc $value]
+    }
+  } else {
+    foreach side {max min} arc {late early} {
+      set path [lindex [find_timing_paths -to $port -path_delay $side -sort_by_slack] 0]
+      if {$path eq ""} {
+        miss "no $side path to $name"
+      }
+      puts $channel [format "%s %s %.2f" $name $arc [get_property $path arrival]]
+    }
+  }
+}
+close $channel
+puts "netlist $level $corner: [llength $::env(CHECK_PINS)] pins of $level timed"
