@@ -325,7 +325,7 @@ Modes
      - 1
      - Both clock ports at 10 ns. Every clock gate is open and every reset synchronizer is bypassed.
 
-Every SDC and limits file names both modes. Each partition has 4 scan chains, and the top has 4 of its own, so 28 chains reach the top's scan ports. Chains stay in one clock domain, and the pclk registers form a chain of their own. The scan outputs are tied low in the RTL and the chains are stitched in layout.
+Every SDC and limits file names both modes. Each partition has 4 scan chains of about 2,227 flops, and the top has 7 of its own (six ``noc_clk`` chains of about 2,090 flops and one ``pclk`` chain), so 31 chains reach the top's scan ports. Scan ports 0 to 2 and 28 to 30 carry the top's ``noc_clk`` chains, port 3 its ``pclk`` chain and ports 4 to 27 the partitions' chains, four for each. The longest chain must stay within 10% of the mean of all chains, so that the partitions set the tester's shift length. Chains stay in one clock domain, and the pclk registers form a chain of their own. The scan outputs are tied low in the RTL and the chains are stitched in layout.
 
 
 Floorplan
@@ -558,7 +558,9 @@ A slot is in use for 7 cycles per beat, so 7 slots sustain one beat per cycle. E
 IR drop
 ~~~~~~~
 
-Static IR drop must stay within 3% per rail at 1.25 times full-load power. Static drop scales with current, so this is 2.4% at full-load power. The drops of the two levels add, and the limit is shared out as 1.8% for the top (bumps to partition power pins) and 0.6% for the partition (its power pins to its cells). Full load is all six ports streaming reads and writes across all four channels, and every SRAM counts 1.5 mW at full rate.
+Static IR drop must stay within 3% per rail at 1.25 times full-load power. Static drop scales with current, so this is 2.4% at full-load power. The drops of the two levels add, and the limit is shared out as 2.0% for the top (bumps to partition power pins) and 0.4% for the partition (its power pins to its cells). Sign-off takes the drop at the power of the workload run's full-load window.
+
+The bumps stand on one 50 um array over the whole top, starting at (25, 25) um, with VDD and VSS alternating as on a checkerboard (VDD where the column and row indices add up to an even number). That gives 25 VDD and 24 VSS bumps, and the nearest bumps of one supply stand 70.7 um apart. Each bump has a 16 um pad on M9. The top's mesh has straps of 2.0 um on M8 and M9 every 5 um for each supply, the widest that those layers take, so three straps of each supply pass under every pad. M7 straps of 0.544 um every 10.8 um reach the partitions' M6 supply straps. Full load is all six ports streaming reads and writes across all four channels, and every SRAM counts 1.5 mW at full rate.
 
 Power
 ~~~~~
