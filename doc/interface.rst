@@ -46,11 +46,11 @@ Clock, reset and test
      - 0 in ``func``, 1 in ``shift``, bypasses the reset synchronizers
    * - ``scan_in``
      - in
-     - 28
-     - bits [3:0] feed the top's own chains (bit 3 the ``pclk`` chain), bits [4p+7:4p+4] the chains of ``u_port<p>``
+     - 31
+     - bits [2:0] and [30:28] feed the top's own ``noc_clk`` chains, bit 3 its ``pclk`` chain, bits [4p+7:4p+4] the chains of ``u_port<p>``
    * - ``scan_out``
      - out
-     - 28
+     - 31
      - as ``scan_in``, low in the RTL, the chains being stitched in layout
 
 AXI ports
