@@ -75,7 +75,8 @@
       "+test=exclusive +seed=4",
       "+test=resets +seed=5",
       "+test=granule +seed=6",
-      "+test=ordering +seed=7"
+      "+test=ordering +seed=7",
+      "+test=handshake_resets +seed=8"
     ]
   },
   "spec": "doc/spec.rst",

@@ -298,7 +298,7 @@ Resets
 
 Both clocks must run during reset. Every control register is reset directly, and every payload register is written before it is read, so one edge clears every pipeline behind a synchronizer.
 
-The crossings do not rely on the reset lengths. The pclk side holds the CTRL value from its request until it has seen the acknowledge fall, so the noc side can capture it in any cycle after its own reset. The noc side's snapshot hold register has no reset, because the pclk side may still be copying it. After its reset the noc side answers no snapshot request for 32 ``noc_clk`` cycles (``SNAP_GUARD``), and an acknowledge that the pclk side synchronized before the reset is acted on within 3 pclk edges. The hold register therefore stays stable for at least 16 + 32 - 3 = 45 ``noc_clk`` cycles (42 ns) against the 30 ns of three pclk cycles. This holds for a ``pclk`` of about 70 MHz or faster, and ``SNAP_GUARD`` must grow for a slower ``pclk``. A request cut short by ``presetn`` lasts at least one pclk period, about 10 ``noc_clk`` cycles, so the noc side sees it whole and completes it, and the pclk side then reloads the result. The noc side also synchronizes the ``presetn`` pin and takes a new request only 40 ``noc_clk`` cycles (``APB_GUARD``) after it sees the pin high. The pclk registers are reset only once the pin has passed their synchronizer, up to three pclk edges, so from a random start with both resets at their minimum lengths the noc side would otherwise leave its reset first and take a request from pclk registers that were not yet reset. The eleven bench runs pass from all-ones and from random register starts.
+The crossings do not rely on the reset lengths. The pclk side holds the CTRL value from its request until it has seen the acknowledge fall, so the noc side can capture it in any cycle after its own reset. The noc side's snapshot hold register has no reset, because the pclk side may still be copying it. After its reset the noc side answers no snapshot request for 32 ``noc_clk`` cycles (``SNAP_GUARD``), and an acknowledge that the pclk side synchronized before the reset is acted on within 3 pclk edges. The hold register therefore stays stable for at least 16 + 32 - 3 = 45 ``noc_clk`` cycles (42 ns) against the 30 ns of three pclk cycles. This holds for a ``pclk`` of about 70 MHz or faster, and ``SNAP_GUARD`` must grow for a slower ``pclk``. A request cut short by ``presetn`` lasts at least one pclk period, about 10 ``noc_clk`` cycles, so the noc side sees it whole and completes it, and the pclk side then reloads the result. The noc side also synchronizes the ``presetn`` pin and takes a new request only 40 ``noc_clk`` cycles (``APB_GUARD``) after it sees the pin high. The pclk registers are reset only once the pin has passed their synchronizer, up to three pclk edges, so from a random start with both resets at their minimum lengths the noc side would otherwise leave its reset first and take a request from pclk registers that were not yet reset. The bench runs pass from all-ones and from random register starts.
 
 The seven ``noc_rst_n`` synchronizers sample one pin and may release on edges one apart. No partition accepts a transfer until ``cfg_valid`` is high, and the spine raises it only after its own release and a full handshake with the pclk side. By then every synchronizer has released.
 
