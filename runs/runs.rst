@@ -385,6 +385,138 @@ Synthesis runs give cells instead.
      - n/a
      - 35,292 top cells
      - this table
+   * - I2
+     - 3de9a86 limits on the P7 and T13 layouts
+     - both
+     - ir alone, new limits
+     -
+     -
+     -
+     -
+     -
+     - drop 0.287% and 1.765% at full load
+     - r08
+   * - I3
+     - bump array of 9e4958b on the T13 layout
+     - top
+     - ir alone, one bump array on the old mesh, FAIL
+     -
+     -
+     -
+     -
+     -
+     - drop 2.341% against 2.0%
+     - r08
+   * - X1
+     - 2c3d2f5 check on the T13 layout
+     - top
+     - scan balance check on the old chains, FAIL
+     -
+     -
+     -
+     -
+     -
+     - longest chain +77.0% of the mean
+     - r08
+   * - P8
+     - 9e4958b
+     - partition
+     - whole sign-off, PASS
+     - +37.7
+     - 0
+     - +6.9
+     - 0
+     - 0
+     - drop 0.287%, 37.6 mW
+     - r08
+   * - T14
+     - 9e4958b
+     - top
+     - whole sign-off, FAIL (bench, coverage, gatesim, ir)
+     - +6.3
+     - 0
+     - +6.4
+     - 0
+     - 0
+     - drop in I4, DRC clean
+     - r08
+   * - B1
+     - 9e4958b on T14
+     - top
+     - bench and gate-level simulation of the landed bench, PASS
+     -
+     -
+     -
+     -
+     -
+     - 15 of 15 and 22 of 22
+     - r08
+   * - K2
+     - 9e4958b on P8 and T14
+     - both
+     - own checks (scan, four-state, Vt, partitions)
+     -
+     -
+     -
+     -
+     -
+     - 31 chains, longest +4.4%
+     - r08
+   * - F2
+     - 9e4958b on P8 and T14
+     - both
+     - flat timing
+     - +4.6 flat
+     - 0
+     - +6.4 flat
+     - n/a
+     - n/a
+     -
+     - r08
+   * - I4
+     - 0d5afba sources on T14
+     - top
+     - ir alone on the rebuilt layout
+     -
+     -
+     -
+     -
+     -
+     - drop 1.418% against 2.0%
+     - r08
+   * - I5
+     - 0d5afba on P8 and I4
+     - both
+     - IR maps and summed drop
+     -
+     -
+     -
+     -
+     -
+     - 1.702% VDD, 1.696% VSS against 2.4%
+     - runs/ir
+   * - W2
+     - 2fdfb86 on P8 and T14
+     - both
+     - workload power and reports
+     -
+     -
+     -
+     -
+     -
+     - idle 13.1%, two ports 58.9%
+     - runs/power
+   * - C8
+     - ca40ef0
+     - both
+     - CI from a clean checkout
+     -
+     -
+     -
+     -
+     -
+     - 15 steps passed, 18 minutes
+     - this table
 
 Runs T1 to T6 were made from the working tree on top of the commit named, with the change that the record
 describes and that was committed next. T1 used the 70.2 um spine and 20 um east column, T2 as well, T3 onwards the
@@ -407,3 +539,11 @@ P7, T13 and K1 are the steps of make signoff on commit 9421eff, which holds the 
 ``--record`` and the project's own checks (scan shift, four-state reset, Vt mix, partitions, flat timing, IR maps,
 workload power) on the same layouts as P6 and T12. Every figure repeats P6, T12, F1, W1 and I1, and the mutant
 counts are those of M1. C5 and C6 are CI runs from clean checkouts (15 steps passed each, 18.5 and 18 minutes).
+
+I2 and I3 ran only the sign-off command's ir check, on the first pass's layouts, I3 with the bump array that the
+floorplan of commit 9e4958b generates, placed on the T13 layout and its old mesh. P8 and T14 are whole runs of the
+layouts rebuilt with the flow of commit 9e4958b; the partition's layout repeats P6. Their bench, coverage and
+mutant figures come from a working tree that held unfinished bench tests, which made T14's bench and gate-level
+simulation fail on one of them; B1 ran both on the landed bench from a clean clone. F2 and W2 are the project's
+flat timing and workload power on P8 and T14, W2 from a clean clone of commit 2fdfb86. C8 is the CI run of commit ca40ef0 from a clean
+checkout with empty HOME and the locked limits beside it.

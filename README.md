@@ -11,54 +11,86 @@ APB registers). The specification is in `doc/spec.rst`, the ports and registers 
 
 ## Status
 
-Both levels are signed off: whole runs of the sign-off command on the routed layouts give SIGNOFF PASS for the
-partition `hbsr_port` (runs P6 and P7, 27 checks) and for the top `hydrus_bsr` (runs T12 and T13, 29 checks, with
-the partition's run as its level below). The project's own checks pass on the same layouts: scan shift of all 28 chains, the
-four-state reset simulation, Vt mix, partition utilization and channels, flat timing across both levels, the
-workload power budgets and the summed IR drop. Figures come from the layouts built from the frozen RTL (commit
-`d88b72e`) and outline (commit `99eed03`) with the flow of commit `f866d7c`, signed off by `make signoff` on
-commit `9421eff` (runs P7, T13 and K1, which repeat every figure of P6, T12, F1, W1 and I1); `runs/runs.rst` lists
-every run and `runs/r07_first_full_pass.rst` records this one.
+The locked limits changed at RTL freeze: the drop is taken at full-load power and split 2.0% for the top and 0.4%
+for the partition, and both outlines are goals. This pass put the bumps on one 50 um array with VDD and VSS
+alternating and widened the top's M8 and M9 mesh to carry that, balanced the scan chains (31 chains, the top's scan
+ports widened from 28 to 31 bits), ran coverage in the landing checks, added the reset tests of the requirements
+and the test plan (doc/testplan.rst), and added the integration views
+(`make views`, doc/views.rst), the integration manual (doc/integration.rst) and the workload power reports
+(runs/power/). The partition's layout is unchanged from the first pass; the top was rebuilt from synthesis to GDS.
+Record: runs/r08_bumps_scan_limits.rst.
+
+The partition is signed off on the new limits: whole run P8 gives SIGNOFF PASS (28 checks passed). The top's whole run T14 on the
+rebuilt layout ends in SIGNOFF FAIL: 25 checks passed, DRC among them, and four failed. The bench, coverage and
+gate-level simulation failed on an unfinished bench test of the working tree, and the drop check stopped on the
+first pass's power sources, which were still committed. Each of the four was run again on the landed files and
+passes: B1 (bench and gate-level simulation), C8 (bench, coverage and mutants of the landed bench, in CI) and I4
+(drop, 1.418% against 2.0%). The top is therefore not signed off by one whole run on the new limits.
+Figures come from layouts built with the flow of commit `9e4958b` (P8, T14) and the project's own checks on them
+(K2, F2, W2, I5, on commit `0d5afba` or later). CI run C8 of commit `ca40ef0` passed 15 steps, 0 failed, in 18
+minutes. I4 is the ir check alone on the T14 layout with the committed power sources, and B1 is the bench and gate-level simulation of the landed bench on the T14 layout, from a clean clone.
+
+Not closed in this pass, and open: the clock structure (insertion delay of about half the period), the hold
+padding (17,386 hold cells at the top and 6,015 in each partition, counted by cause in record r08), the account of
+the placed size by class, the four surviving mutants, the disagreement of the simulator and Verilator on the
+partition bench, the design review of the new clock and power-grid sections, the checks that `make views-check`
+fails, and the release.
 
 RTL freeze was declared at commit `d88b72e`. Later RTL changes need a reason from a report, a review or a failing
-test. The outline is fixed (doc/spec.rst, Floorplan): the partition die is 96.498 x 127.980 um (12,349.8 um2) and
-the top die 340.362 x 376.380 um (128,105.4 um2).
+test; the widened scan ports (commit `2c3d2f5`) are one, for scan balance. The outline is fixed (doc/spec.rst,
+Floorplan): the partition die is 96.498 x 127.980 um (12,349.8 um2) and the top die 340.362 x 376.380 um
+(128,105.4 um2).
 
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| Clock, partition (routed, setup at SS) | 943 ps | +37.7 ps, TNS 0; hold +6.9 ps at FF | P6 |
-| Clock, top (routed, setup at SS) | 943 ps | +18.3 ps, TNS 0; hold +8.9 ps at FF | T12 |
-| Flat timing, both levels | 943 ps | +13.6 ps setup at SS, +6.9 ps hold at FF | F1 |
-| Read throughput, one port | 1000 beats per 1000 cycles | 1000 | P6, T12 |
-| Write throughput, one port | 1000 beats per 1000 cycles | 1000 | P6, T12 |
-| Read beat latency, capture at the partition to RVALID | 6 cycles | 5 cycles | partition bench `latency` |
-| W beats at the channel ports under full load | 2,000 per 1000 cycles (own bound) | 2,689 | P6, T12 |
-| Partition cells (synthesis) | 23,000 estimate, size check 69,000 | 25,212 | P6 |
-| Top own cells (synthesis) | 16,000 estimate, size check 48,000 | 35,292 | T12 |
-| Partition utilization | 56% | 55.8% placed, 62.6% routed | P6 |
-| Channels between partitions | at most 10 um | 9.774 um | T12 |
-| SLVT share | at most 32% of instances | 0% | T12 |
-| Static IR drop | 0.6% partition, 1.8% top, 2.4% summed | 0.224%, 1.758%, 1.98% | P6, T12, I1 |
-| DRC, router violations | clean | 0 and 0 at both levels | P6, T12 |
-| Idle standard-cell power | 15% of full load | 13.2% (9.9 of 75.4 mW) | W1 |
-| Two-port standard-cell power | 60% of full load | 58.8% (44.3 of 75.4 mW) | W1 |
-| SRAM enables in idle cycles | none | none | W1, bench `idle` |
-| Coverage, top bench | 90% lines and branches | 99.7% and 98.9% | T12 |
-| Mutants caught | 85% of all, 70% in control | 29 of 30 and 19 of 20 at each level | M1 |
+| Target | Limit | Measured | Margin | Run, commit |
+|---|---|---|---|---|
+| Clock, partition (routed, setup at SS) | 943 ps | +37.7 ps, TNS 0; hold +6.9 ps at FF | 37.7 ps, 6.9 ps | P8, 9e4958b |
+| Clock, top (routed, setup at SS) | 943 ps | +6.3 ps, TNS 0; hold +6.4 ps at FF; shift setup +589.9 ps | 6.3 ps, 6.4 ps | T14, 9e4958b |
+| Flat timing, both levels | 943 ps | +4.6 ps setup at SS, +6.4 ps hold at FF | 4.6 ps, 6.4 ps | F2, 9e4958b |
+| Read and write throughput, one port | 1000 beats per 1000 cycles | 1000 and 1000 | 0 | P8, T14 |
+| W beats at the channel ports under full load | 2,000 per 1000 cycles (own bound) | 2,689 | 689 | P8, T14 |
+| Partition cells (synthesis) | 23,000 estimate, size check 69,000 | 25,212 | | P8 |
+| Top own cells (synthesis) | 16,000 estimate, size check 48,000 | 35,409 | | T14 |
+| Partition die | at most 12,350 um2 | 12,349.8 um2 | 0.2 um2 | P8 |
+| Top die | at most 128,106 um2 | 128,105.4 um2 | 0.6 um2 | T14 |
+| Partition utilization | 56% | 55.8% placed, 62.6% routed | | K2 |
+| Channels between partitions | at most 10 um | 9.774 um | 0.226 um | K2 |
+| SLVT share | at most 32% of instances | 0% | 32 points | K2 |
+| Scan chains, longest against the mean | at most +10% | +4.4% (2,227 against 2,133) | 5.6 points | K2 |
+| Static drop, partition, full load | 0.4% | 0.287% | 0.113 points | P8 |
+| Static drop, top, full load | 2.0% | 1.418% on VDD, 1.410% on VSS | 0.582 points | I4, 0d5afba |
+| Static drop, both levels summed | 2.4% | 1.702% on VDD, 1.696% on VSS | 0.698 points | I5 |
+| DRC, router violations | clean | 0 and 0 at both levels | | P8, T14 |
+| Idle standard-cell power | 15% of full load | 13.1% (9.9 of 75.7 mW) | 1.9 points | W2 |
+| Two-port standard-cell power | 60% of full load | 58.9% (44.6 of 75.7 mW) | 1.1 points | W2 |
+| SRAM enables in idle cycles | none | none | | W2 |
+| Coverage, partition run of the top bench | 90% lines and branches | 100% and 99.5% | 10 and 9.5 points | P8 |
+| Mutants caught | 85% of all, 70% in control | 29 of 30 and 19 of 20 at each level | 11.7 and 25 points | P8, T14 |
 
-Open items and known weaknesses:
+The power reports of the three workloads are in runs/power/ (power_summary.rst), and the IR maps of both levels and
+rails in runs/ir/.
 
-- The sign-off command's power takes the SRAM Liberty's power (about 4.6 mW a macro over the workload run) where the
-  requirements take 1.5 mW at full rate, and averages over the whole workload run rather than its full-load window.
-  The drop figures are therefore conservative; the project's power check uses 1.5 mW.
-- The two-port power is 1.2 points inside its budget, because the top's own cells hardly scale with load.
-- Hold repair adds about 18,000 buffers at the top and 6,000 in each partition, since the inputs' minimum delay is 0
-  at the mean tree arrival.
-- Four surviving mutants change nothing at the ports (record r07): the credit term of the AW queue's busy flag
-  and the direction of its round robin in the partition, the reset of the register block's error flag register
-  and the wake after a drain at the top. The bench changes made after P6 and T12 (the wake check in every
-  partition) are covered by the whole runs P7 and T13.
-- The simulator and Verilator part on the partition bench's stream run (seed 1, cycle 590); both pass every check.
+Known weaknesses:
+
+- P8's and T14's bench, coverage and mutant figures were measured on a bench that held unfinished tests and did not
+  land; T14's bench and gate-level simulation failed on one of those tests (a drain check in the idle run). B1
+  passed both on the landed bench and the T14 layout; the landing checks measure coverage and mutants of the
+  landed bench.
+- The sign-off command's power takes the SRAM Liberty's power, about 4 times the requirements' 1.5 mW a macro, so
+  its drop figures are conservative.
+- Two-port power is 1.1 points inside its budget, because the top's own cells hardly scale with load.
+- The hold repair of the routing stage does not read the don't-use list and places the kit's HB delay cells (4,473
+  at the top).
+- `make views-check` fails on the top: `apb_pwdata[31:3]`, which nothing reads, have pin labels but no metal in the
+  GDS (29 pins), and the top's timing model gives outputs launched inside the partitions 10 to 13 ps early at SS.
+- Four mutants survive without changing anything at the top's ports under inputs that the specification allows
+  (record r07): the reset of the register block's `err_q` (the partitions' error flags, from which it reloads,
+  are 0 from the first reset edge), `last_drain` (power only), the credit term of the AW queue's busy flag (the
+  write tracker keeps the partition busy until each B) and the direction of the AW queue's round robin (the
+  specification gives only the rate). The bench reads only the top's ports, since sign-off's design check fails a
+  bench that reaches inside the design, so the root gate's enable cannot be asserted on directly.
+- No case of the reset tests fails. A reset lined up with a round of the status snapshot handshake is not tested
+  (doc/testplan.rst).
+- The simulator and Verilator part on the partition bench's stream run (seed 1); both pass every check.
 
 ## Use
 
@@ -71,6 +103,8 @@ Open items and known weaknesses:
 | `make signoff` | both levels from synthesis to GDS, then the sign-off command at both levels and the project's own checks on the final layouts (outside CI) |
 | `make signoff-checks signoff-checks-selftest` | flat timing, IR maps and workload power on the sign-off runs' outputs, and the bad inputs that each must fail |
 | `make checks checks-selftest` | the project's own checks, and the bad inputs that each must fail |
+| `make views views-check views-check-selftest` | the integration views of both levels from the final layouts (doc/views.rst), their checks, and the bad inputs that each check must fail |
+| `make power-reports POWER_RUN=NAME` | the reports of the three workloads in runs/power/, from the activity of `make power` |
 | `make model` | the protocol models (outside CI) |
 
 Build products go to `build/`, which is best a link to a folder outside the checkout. The flow needs the
@@ -88,6 +122,6 @@ tool runs each step.
 | `flow/` | floorplan, power grid, scan, placement, clock tree, routing and repair scripts by level |
 | `scripts/`, `tests/cases/` | the project's own checks and their bad inputs |
 | `signoff/`, `designs/` | sign-off configuration and design descriptions |
-| `doc/` | specification, interface, design review |
+| `doc/` | specification, interface, integration manual, views, design review |
 | `runs/` | runs table, run records, layout pictures |
 | `tools/` | everything that names a tool |
