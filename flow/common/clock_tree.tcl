@@ -3,8 +3,22 @@ proc inst_center {inst} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-# Cells that must sit at the root of the tree are moved next to the clock
-# port, one beside the other, before the tree is built.
+# Cells that must sit at the root of the tree are placed side by side at a
+# point, before the tree is built.
+proc place_root {block x y names} {
+  set micron [$block getDbUnitsPerMicron]
+  foreach name $names {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "no instance $name to place at the root"
+    }
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    set x [expr {$x + [[$inst getMaster] getWidth] + int(0.216 * $micron)}]
+  }
+}
+
+# beside a port, just inside the core
 proc place_at_port {block port names} {
   set pin [$block findBTerm $port]
   set box [$pin getBBox]
@@ -17,15 +31,32 @@ proc place_at_port {block port names} {
   } else {
     set y [expr {$y + int(0.54 * $micron)}]
   }
-  foreach name $names {
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} {
-      error "no instance $name to place at $port"
+  place_root $block $x $y $names
+}
+
+# at the mean location of the registers, on a row
+proc place_at_registers {block names} {
+  set sum_x 0
+  set sum_y 0
+  set count 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$inst findITerm CLK] eq "NULL" || [$inst findITerm QN] eq "NULL"} {
+      continue
     }
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
-    set x [expr {$x + [[$inst getMaster] getWidth] + int(0.216 * $micron)}]
+    lassign [inst_center $inst] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+    incr count
   }
+  if {$count == 0} {
+    error "no registers to place the root among"
+  }
+  set x [expr {$sum_x / $count}]
+  set y [expr {$sum_y / $count}]
+  puts [format "clock: root at the registers' mean location (%.1f, %.1f) um over %d registers" \
+    [expr {double($x) / [$block getDbUnitsPerMicron]}] [expr {double($y) / [$block getDbUnitsPerMicron]}] $count]
+  place_root $block $x $y $names
 }
 
 # The tree builder would put the SRAMs on a tree of their own, clocked far
@@ -84,8 +115,11 @@ proc driver_center {net} {
 }
 
 # Each macro gets a buffer of its own beside its clock pins, driven from the
-# net above the nearest register leaf, so that it is clocked with those registers.
-proc attach_macro_clocks {block detached} {
+# net above the nearest register leaf. The SRAM's inputs need 50 ps of hold,
+# so its buffer then climbs the tree until its clock comes at least lead
+# ahead of that leaf's registers at the given corner, which takes the hold
+# from the registers that feed it without padding each data pin.
+proc attach_macro_clocks {block detached {corner ""} {lead 0}} {
   set micron [$block getDbUnitsPerMicron]
   set pins {}
   foreach item $detached {
@@ -119,12 +153,46 @@ proc attach_macro_clocks {block detached} {
       $iterm connect $parent
     }
     set label [string map {. _ / _} $name]
-    set buffer [insert_buffer -buffer_cell [[$leaf_driver getMaster] getName] \
+    insert_buffer -buffer_cell [[$leaf_driver getMaster] getName] \
       -load_pins [lmap pin $names { string cat $name / $pin }] \
       -location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]] \
-      -buffer_name clkbuf_macro_$label -net_name clknet_macro_$label]
+      -buffer_name clkbuf_macro_$label -net_name clknet_macro_$label
     puts [format "clock: %s (%s) under %s, beside the leaf %s %.1f um away" $name [join $names { }] \
       [$parent getName] [$leaf_driver getName] [expr {double($best_distance) / $micron}]]
+    if {$lead <= 0} {
+      continue
+    }
+
+    set register ""
+    foreach iterm [$best getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getInst] findITerm QN] ne "NULL"} {
+        set register [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+        break
+      }
+    }
+    set macro_pin $name/[lindex $names 0]
+    set buffer [[[[lindex $iterms 0] getNet] getFirstOutput] getInst]
+    while {1} {
+      estimate_parasitics -placement
+      set ahead [expr {[pin_latency $register $corner] - [pin_latency $macro_pin $corner]}]
+      if {$ahead >= $lead} {
+        break
+      }
+      # never onto a clock gate's own output, which drives one root buffer
+      set upper_input [[[$parent getFirstOutput] getInst] findITerm A]
+      if {$upper_input eq "NULL" || [$upper_input getNet] eq "NULL"} {
+        break
+      }
+      set upper_driver [[$upper_input getNet] getFirstOutput]
+      if {$upper_driver eq "NULL" || ![string match BUF* [[[$upper_driver getInst] getMaster] getName]]} {
+        break
+      }
+      set parent [$upper_input getNet]
+      set input [$buffer findITerm A]
+      $input disconnect
+      $input connect $parent
+    }
+    puts [format "clock: %s on %s, %.1f ps ahead of %s at %s" $name [$parent getName] $ahead $register $corner]
   }
 }
 

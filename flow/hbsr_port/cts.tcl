@@ -9,6 +9,7 @@ read_db $out/placed.odb
 set_mode layout
 read_sdc_strict $::env(SDC)
 set_dont_use $dont_use
+unset_dont_use $hold_cells
 source $platform/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -17,7 +18,7 @@ set block [ord::get_db_block]
 # a buffer at every port, so that the top sees one cell and a short wire behind each pin
 buffer_ports -buffer_cell $port_buffer
 
-# root gate and its enable register at the clock pin
+# root gate and its enable register
 # Synthesis suffixes a register's name with its kind of flop, so each name is a pattern.
 set all_names [lmap inst [$block getInsts] {$inst getName}]
 set root_names {}
@@ -28,14 +29,23 @@ foreach pattern $root_cells {
   }
   lappend root_names [lindex $found 0]
 }
-place_at_port $block $clock_port $root_names
+if {$root_placement eq "registers"} {
+  place_at_registers $block $root_names
+} else {
+  place_at_port $block $clock_port $root_names
+}
 detailed_placement
 
 # tree
 set detached [detach_macro_clocks $block $macro_clock_pins]
-clock_tree_synthesis -max_slew $clock_max_slew -buf_list $clock_buffers -root_buf $clock_root_buffer
-attach_macro_clocks $block $detached
+clock_tree_synthesis -max_slew $clock_max_slew -buf_list $clock_buffers -root_buf $clock_root_buffer \
+  -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter
+set_propagated_clock [all_clocks]
+attach_macro_clocks $block $detached $sram_clock_corner $sram_clock_lead
 clock_beside $block {*}[lreverse $root_names]
+source $flow/common/netlist_edits.tcl
+source $flow/common/scan_leaf_order.tcl
+scan_order_by_leaf $block $scan_chains $scan_chain_head
 detailed_placement
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement

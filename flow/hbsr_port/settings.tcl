@@ -4,6 +4,10 @@ set macro_lefs [list $::env(PLATFORM_DIR)/lef/fakeregfile_128x64.lef]
 set macro_libs [list $::env(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib]
 set supply_nets {VDD VSS}
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* ICG*}
+# The delay cells give hold repair several times the delay of a buffer for
+# their area. Their pins sit on the same M1 tracks as the buffers', and the
+# router reached them without violations at both levels, so hold repair may use them.
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
 # outline
 # The core holds the cells and macros at the target utilization. Cell area is
@@ -73,10 +77,17 @@ set place_density 0.64
 set routing_adjustment 0.25
 
 # clock tree
+# The root gate stands at the registers' mean location, so that every leaf
+# is about as far from it as the block's half diagonal at most.
 set root_cells {u_clk_ctrl.u_gate.u_icg {u_clk_ctrl.enable$*}}
+set root_placement registers
 set macro_clock_pins {wclk rclk}
+set sram_clock_lead 45
+set sram_clock_corner fast
 set clock_wire_layer M5
-set clock_max_slew 50
+set clock_max_slew 65
+set clock_cluster_size 32
+set clock_cluster_diameter 40
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set port_buffer BUFx2_ASAP7_75t_L

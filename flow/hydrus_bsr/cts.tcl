@@ -9,6 +9,7 @@ read_db $out/placed.odb
 set_mode layout
 read_sdc_strict $::env(SDC)
 set_dont_use $dont_use
+unset_dont_use $hold_cells
 source $platform/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -21,7 +22,8 @@ detailed_placement
 # The tree builder reaches the partitions' clock pins early by the latest
 # register of their views, which leaves their mean register some 60 ps ahead
 # of the top's. Delay cells in front of the pins then take that up.
-clock_tree_synthesis -max_slew $clock_max_slew -max_skew $clock_max_skew -buf_list $clock_buffers -root_buf $clock_root_buffer
+clock_tree_synthesis -max_slew $clock_max_slew -max_skew $clock_max_skew -buf_list $clock_buffers -root_buf $clock_root_buffer \
+  -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter
 set_propagated_clock [all_clocks]
 
 # the partitions' registers onto the mean of the top's
@@ -30,6 +32,9 @@ set channel [open $::env(PARTITION_DIR)/hbsr_port_[dict get $repair_corners $bal
 set partition_latency [string trim [read $channel]]
 close $channel
 balance_blocks [ord::get_db_block] noc_clk noc_clk $partition_latency $balance_corner $balance_buffer
+source $flow/common/netlist_edits.tcl
+source $flow/common/scan_leaf_order.tcl
+scan_order_by_leaf [ord::get_db_block] $scan_chains $scan_chain_head
 detailed_placement
 
 estimate_parasitics -placement

@@ -9,6 +9,8 @@ set ::clock_tree_built 1
 set_mode layout
 read_sdc_strict $::env(SDC)
 add_modes $other_modes
+set_dont_use $dont_use
+unset_dont_use $hold_cells
 source $platform/setRC.tcl
 
 detailed_route -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer \

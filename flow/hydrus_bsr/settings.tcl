@@ -6,6 +6,8 @@ set macro_lefs [list $::env(PARTITION_DIR)/hbsr_port.lef]
 set macro_libs [list $::env(PARTITION_DIR)/hbsr_port_CORNER.lib $::env(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib]
 set supply_nets {VDD VSS}
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* ICG*}
+# hold repair may use the kit's delay cells, as in the partition
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
 # outline
 # Columns from the west: three partitions with plain channels between them,
@@ -92,8 +94,10 @@ set routing_adjustment 0.25
 
 # clock tree
 set clock_wire_layer M5
-set clock_max_slew 50
+set clock_max_slew 65
 set clock_max_skew 30
+set clock_cluster_size 32
+set clock_cluster_diameter 40
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set balance_corner slow
