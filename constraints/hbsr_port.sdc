@@ -65,7 +65,9 @@ set_output_delay {*}$noc -min 0 $axi_out
 set spine_in [get_ports -filter "direction == input" {spn_* cfg_*}]
 set spine_out [get_ports -filter "direction == output" {spn_* sts_*}]
 set_input_delay {*}$noc -max 450 $spine_in
-set_input_delay {*}$noc -min 0 $spine_in
+# The top's spine registers launch these, and their clock to output at the fast corner is 29 ps at the least.
+# With the 5% derate and up to 7 ps for a launching register clocked ahead of the mean, 20 ps stay.
+set_input_delay {*}$noc -min 20 $spine_in
 set_output_delay {*}$noc -max 450 $spine_out
 set_output_delay {*}$noc -min 0 $spine_out
 
