@@ -256,7 +256,43 @@ Clocking
      - 10 ns on both clock ports
      - scan shift
 
-``noc_clk`` enters at the west edge. The top tree drives the spine, the east column and the clock pin of each partition, which sits at the middle of its inner edge.
+``noc_clk`` enters at the west edge at the spine. The top tree drives the spine, the east column and the clock pin of each partition, which sits at the middle of its inner edge.
+
+Clock trees
+~~~~~~~~~~~
+
+Every register of a level is clocked through one tree built from that level's clock pin. The trees are sized against the derates. Sign-off times clock paths with 5% early and late derates, so a path whose launching and capturing clocks part L ps before the registers loses 0.1 L of setup margin and of hold margin. The 943 ps period keeps about 30 ps for that after the 30 ps uncertainty and the slowest paths, and hold has 8 ps of uncertainty and a 6 ps repair margin, which sets the budget below. Latencies are the mean of early and late arrival at SS unless a corner is named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 50
+
+   * - Quantity
+     - Budget
+     - Reason
+   * - partition tree, clock pin to registers
+     - at most 300 ps
+     - 30 ps of derate on paths that part at the root, about six levels of 40 to 50 ps at SS
+   * - spread of a partition's registers
+     - at most 30 ps
+     - registers on port paths within 30 ps of the mean (sign-off's clock check)
+   * - top registers, mean
+     - at most 500 ps
+     - the farthest partition pin (about 200 ps over 300 um of trunk) plus the partition's own tree
+   * - partitions' registers against the top's mean
+     - within 15 ps
+     - both levels count their port budgets from their own mean
+   * - SRAM clock ahead of the registers beside it, at FF
+     - 25 to 45 ps
+     - the SRAM's 50 ps hold against a register's 29 ps clock to output
+
+In the partition the root clock gate and its enable register stand at the mean location of the partition's registers (about 47, 63 um), so that no leaf is farther from the root than half the diagonal. The free-running registers have a tree of their own from the pin. A leaf drives up to 32 registers or clock gates within 40 um, and aims at a 65 ps slew at SS, which keeps the clock pins under the 60 ps limit at TT. Leaves of 7 sinks at a 50 ps aim, as first built, gave 1,290 leaves in 7 levels. Synthesis adds about 1,230 clock gates of about seven registers each, which drive their registers directly.
+
+The SRAMs' clock pins stay off the tree while it is built, since the tree builder would give them a tree of their own, clocked far from their registers. Each SRAM then gets one buffer beside its clock pins, driven from the first level under the root buffer. Its clock comes 29 to 38 ps ahead of the registers of the nearest leaf at FF, which takes up most of the 50 ps hold of its data pins without padding each pin.
+
+At the top, the tree builder balances each partition's clock pin by the latest register of the partition's timing view, less a reserve for routing, so the partitions' registers would come about 20 to 50 ps ahead of the top's mean. One or two BUFx4 delay cells in front of each partition's clock pin take that up. The top's leaves take the same 32 sinks within 40 um and 65 ps aim, and the tree keeps its own skew within 30 ps. A clock pin on the east edge at the spine, beside the channel slices, was tried as well: the top's registers came at a mean of 500 ps against 471 ps from the west edge, because the farthest partitions' pins set the top's latency, so the pin stays at the west end with the APB and test pins.
+
+After the tree is built, each scan chain is stitched again in the same order, with the flops of one clock leaf kept together, so that a shift from QN to SI between neighbours shares the whole clock path. Hold repair may use the kit's HB delay cells, whose pins sit on the same tracks as the buffers' and which the router reached without violations at both levels.
 
 Root clock gate
 ~~~~~~~~~~~~~~~
@@ -417,6 +453,42 @@ The request picks and arbiters are placed at the east end of the spine so that o
 
 The spine height and the column width were set from the first global route of the placed top. About 1,800 horizontal wires cross the east third of the spine (six ports' AR, AW and W buses and four channels' R and B buses). The first spine, 70.2 um high, gives about 4,500 tracks on M2, M4 and M6 for them, but the crossbar's own cells fill the east half of the spine and take most of M2 there. At that height and with a 20 um column the route overflowed on 24,316 gcell edges (27,324 tracks) at the crossbar. At 90.18 um and 30 um it overflowed on 2,043 edges, and by 590 tracks once the crossbar's write-count flags were registered. These are global route figures of a placement with ideal clocks. The top's outline follows from the partition's, so it is fixed with it.
 
+Power grid
+~~~~~~~~~~
+
+The bumps stand on one 50 um array over the whole top, starting at (25, 25) um, with VDD and VSS alternating as on a checkerboard (VDD where the column and row indices add up to an even number). That gives 25 VDD and 24 VSS bumps, and the nearest bumps of one supply stand 70.7 um apart. Each bump has a 16 um pad on M9, and sign-off feeds each supply at points on the straps under its pads.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 18 50
+
+   * - Layer
+     - Width (um)
+     - Pitch (um)
+     - Use
+   * - M9, M8
+     - 2.0
+     - 5.0 a supply
+     - top mesh, the widest straps these layers take, so that three straps of each supply pass under every pad
+   * - M7
+     - 0.544
+     - 10.8
+     - top, over the whole core, reaching the partitions' M6 straps through V6
+   * - M6
+     - 0.288
+     - 4.32
+     - partition straps and supply pins, and the top's straps over its own rows
+   * - M5
+     - 0.12
+     - 2.16
+     - straps over the rows at both levels, and over each SRAM, where they land on its M4 supply bars
+   * - M1, M2
+     - 0.018
+     - row pitch
+     - rails
+
+The checkerboard halves each supply's bumps against a grid that put each supply on its own 50 um array, so current reaches a cell over up to 50 um of mesh instead of 35. The M8 and M9 straps were widened from 1.6 um every 10 um to 2.0 um every 5 um for each supply, 2.5 times the metal, to hold the top's drop inside its 2.0% share at full load with a quarter of it in hand. The partitions take their supply only from the top's M7 straps, which cross each partition every 10.8 um and meet its M6 supply pins at every crossing. The vias between M6 and M7 use a cut pitch of 0.078 um and those between M8 and M9 0.114 um, since the grid generator's default arrays break the kit's via spacing.
+
 
 Sizes and margins
 -----------------
@@ -560,7 +632,7 @@ IR drop
 
 Static IR drop must stay within 3% per rail at 1.25 times full-load power. Static drop scales with current, so this is 2.4% at full-load power. The drops of the two levels add, and the limit is shared out as 2.0% for the top (bumps to partition power pins) and 0.4% for the partition (its power pins to its cells). Sign-off takes the drop at the power of the workload run's full-load window.
 
-The bumps stand on one 50 um array over the whole top, starting at (25, 25) um, with VDD and VSS alternating as on a checkerboard (VDD where the column and row indices add up to an even number). That gives 25 VDD and 24 VSS bumps, and the nearest bumps of one supply stand 70.7 um apart. Each bump has a 16 um pad on M9. The top's mesh has straps of 2.0 um on M8 and M9 every 5 um for each supply, the widest that those layers take, so three straps of each supply pass under every pad. M7 straps of 0.544 um every 10.8 um reach the partitions' M6 supply straps. Full load is all six ports streaming reads and writes across all four channels, and every SRAM counts 1.5 mW at full rate.
+The grid that carries this is described under Power grid. Full load is all six ports streaming reads and writes across all four channels, and every SRAM counts 1.5 mW at full rate.
 
 Power
 ~~~~~
