@@ -7,9 +7,11 @@ TOP_LAYOUT ?= $(TOP_DIR)/$(CHECK_STAGE).def
 
 .PHONY: checks checks-selftest scan-shift-port scan-shift-top scan-shift-selftest xcheck-port xcheck-top xcheck-selftest
 .PHONY: vt-mix-port vt-mix-top vt-mix-selftest partition-check partition-check-selftest
+.PHONY: cell-classes-port cell-classes-top cell-classes-selftest
 
-checks: scan-shift-port scan-shift-top xcheck-port xcheck-top vt-mix-port vt-mix-top partition-check
-checks-selftest: scan-shift-selftest xcheck-selftest vt-mix-selftest partition-check-selftest
+checks: scan-shift-port scan-shift-top xcheck-port xcheck-top vt-mix-port vt-mix-top partition-check \
+  cell-classes-port cell-classes-top
+checks-selftest: scan-shift-selftest xcheck-selftest vt-mix-selftest partition-check-selftest cell-classes-selftest
 
 # $(call must_fail,WHAT,LOG,EXPECTED LINE,COMMAND)
 must_fail = if ( $(4) ) > $(2) 2>&1; then echo "$(1) passed a bad input"; exit 1; \
@@ -102,3 +104,19 @@ partition-check-selftest: $(TOP_LAYOUT) $(PORT_LAYOUT)
 	@$(call must_fail,partition check with u_port1 moved,$(CHECKS_DIR)/partition_moved_east.log,MISS channel u_port0 to u_port1,\
 	  $(PYTHON) scripts/check_partitions.py --top $(CHECKS_DIR)/partition_moved_east.def --partition $(PORT_LAYOUT) \
 	    $(addprefix --lef ,$(PARTITION_LEFS)))
+
+# cells added from synthesis to the netlist of the stage, by the step that added them
+cell-classes-port: $(PORT_DIR)/synth.v $(PORT_NETLIST)
+	@mkdir -p $(CHECKS_DIR)
+	@$(PYTHON) scripts/cell_classes.py $^ --level hbsr_port --out $(CHECKS_DIR)/cell_classes_hbsr_port_$(CHECK_STAGE).txt
+
+cell-classes-top: $(TOP_DIR)/synth.v $(TOP_NETLIST)
+	@mkdir -p $(CHECKS_DIR)
+	@$(PYTHON) scripts/cell_classes.py $^ --level hydrus_bsr --out $(CHECKS_DIR)/cell_classes_hydrus_bsr_$(CHECK_STAGE).txt
+
+cell-classes-selftest: $(PORT_DIR)/synth.v $(PORT_NETLIST)
+	@mkdir -p $(CHECKS_DIR)
+	@sed -f tests/cases/hbsr_port_unnamed_cell.sed $(PORT_NETLIST) > $(CHECKS_DIR)/unnamed_cell.v
+	@! cmp -s $(PORT_NETLIST) $(CHECKS_DIR)/unnamed_cell.v || { echo "the case no longer changes the netlist"; exit 1; }
+	@$(call must_fail,cell classes with a cell that no step names,$(CHECKS_DIR)/unnamed_cell.log,MISS cell classes,\
+	  $(PYTHON) scripts/cell_classes.py $< $(CHECKS_DIR)/unnamed_cell.v --level hbsr_port)
