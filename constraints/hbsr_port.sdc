@@ -56,18 +56,18 @@ set noc [at_mean_arrival noc_clk]
 # axi port, from the top's port buffer in the edge strip
 set axi_in [get_ports -filter "direction == input" s_axi_*]
 set axi_out [get_ports -filter "direction == output" s_axi_*]
-set_input_delay {*}$noc -max 500 $axi_in
+set_input_delay {*}$noc -max 505 $axi_in
 set_input_delay {*}$noc -min 0 $axi_in
-set_output_delay {*}$noc -max 500 $axi_out
+set_output_delay {*}$noc -max 505 $axi_out
 set_output_delay {*}$noc -min 0 $axi_out
 
 # spine, configuration and status, from and to the spine's registers
 set spine_in [get_ports -filter "direction == input" {spn_* cfg_*}]
 set spine_out [get_ports -filter "direction == output" {spn_* sts_*}]
 set_input_delay {*}$noc -max 450 $spine_in
-# The top's spine registers launch these, and their clock to output at the fast corner is 29 ps at the least.
-# With the 5% derate and up to 7 ps for a launching register clocked ahead of the mean, 20 ps stay.
-set_input_delay {*}$noc -min 20 $spine_in
+# The top's spine registers launch these, and their clock to output at the fast corner is 29 ps at the least,
+# 27.6 ps with the 5% derate. The top's registers may stand up to 15 ps ahead of the partition's mean, so 12 ps stay.
+set_input_delay {*}$noc -min 12 $spine_in
 set_output_delay {*}$noc -max 450 $spine_out
 set_output_delay {*}$noc -min 0 $spine_out
 

@@ -35,7 +35,7 @@ proc place_at_port {block port names} {
 }
 
 # at the mean location of the registers, on a row
-proc place_at_registers {block names} {
+proc place_at_registers {block names halo_x} {
   set sum_x 0
   set sum_y 0
   set count 0
@@ -54,8 +54,30 @@ proc place_at_registers {block names} {
   }
   set x [expr {$sum_x / $count}]
   set y [expr {$sum_y / $count}]
-  puts [format "clock: root at the registers' mean location (%.1f, %.1f) um over %d registers" \
-    [expr {double($x) / [$block getDbUnitsPerMicron]}] [expr {double($y) / [$block getDbUnitsPerMicron]}] $count]
+  set micron [$block getDbUnitsPerMicron]
+  puts [format "clock: the registers' mean location is (%.1f, %.1f) um over %d registers" \
+    [expr {double($x) / $micron}] [expr {double($y) / $micron}] $count]
+
+  # Where that falls on a macro or its halo, the cells go to the nearer side
+  # of it, side by side, since legalizing could part them across the macros.
+  set width 0
+  foreach name $names {
+    incr width [expr {[[[$block findInst $name] getMaster] getWidth] + int(0.216 * $micron)}]
+  }
+  set halo [expr {round($halo_x * $micron)}]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set west [expr {[$box xMin] - $halo}]
+    set east [expr {[$box xMax] + $halo}]
+    if {$x + $width <= $west || $x >= $east || $y < [$box yMin] || $y > [$box yMax]} {
+      continue
+    }
+    set x [expr {$x - $west < $east - $x ? $west - $width : $east}]
+  }
+  puts [format "clock: root cells from (%.1f, %.1f) um" [expr {double($x) / $micron}] [expr {double($y) / $micron}]]
   place_root $block $x $y $names
 }
 
@@ -216,8 +238,9 @@ proc pin_latency {pin corner} {
 
 # Delay cells go in front of each block's clock pin until the block's
 # registers (pin latency plus the block's own mean latency) meet the mean
-# latency of the top's registers at the given corner.
-proc balance_blocks {block clock pin_name block_latency corner buffer} {
+# latency of the top's registers at the given corner. A block that ends
+# further than the limit from that mean, early or late, stops the flow.
+proc balance_blocks {block clock pin_name block_latency corner buffer limit} {
   set micron [$block getDbUnitsPerMicron]
   estimate_parasitics -placement
   set registers [dict get [::clock_arrival::sinks $clock] $corner]
@@ -243,5 +266,8 @@ proc balance_blocks {block clock pin_name block_latency corner buffer} {
         -buffer_name clkbuf_balance_$name -net_name clknet_balance_$name
     }
     puts [format "clock: %s gets %d delay cells, its registers at %.1f against the top's %.1f" $name $added $reached $target]
+    if {abs($reached - $target) > $limit} {
+      error [format "the registers of %s end %.1f ps from the top's mean, more than %.0f" $name [expr {$reached - $target}] $limit]
+    }
   }
 }

@@ -30,7 +30,7 @@ foreach pattern $root_cells {
   lappend root_names [lindex $found 0]
 }
 if {$root_placement eq "registers"} {
-  place_at_registers $block $root_names
+  place_at_registers $block $root_names [lindex $macro_halo 0]
 } else {
   place_at_port $block $clock_port $root_names
 }

@@ -20,8 +20,9 @@ detailed_placement
 
 # tree
 # The tree builder reaches the partitions' clock pins early by the latest
-# register of their views, which leaves their mean register some 60 ps ahead
-# of the top's. Delay cells in front of the pins then take that up.
+# register of their views and a reserve for routing, which leaves their mean
+# register some 20 to 40 ps ahead of the top's. Delay cells in front of the
+# pins then take that up.
 clock_tree_synthesis -max_slew $clock_max_slew -max_skew $clock_max_skew -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter
 set_propagated_clock [all_clocks]
@@ -31,7 +32,7 @@ set ::clock_tree_built 1
 set channel [open $::env(PARTITION_DIR)/hbsr_port_[dict get $repair_corners $balance_corner].latency]
 set partition_latency [string trim [read $channel]]
 close $channel
-balance_blocks [ord::get_db_block] noc_clk noc_clk $partition_latency $balance_corner $balance_buffer
+balance_blocks [ord::get_db_block] noc_clk noc_clk $partition_latency $balance_corner $balance_buffer $balance_limit
 source $flow/common/netlist_edits.tcl
 source $flow/common/scan_leaf_order.tcl
 scan_order_by_leaf [ord::get_db_block] $scan_chains $scan_chain_head

@@ -102,6 +102,8 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set balance_corner slow
 set balance_buffer BUFx4_ASAP7_75t_L
+# the partition's minimum input delays assume the top's registers at most 15 ps ahead of its mean
+set balance_limit 15
 set port_buffer BUFx2_ASAP7_75t_L
 
 # timing repair
