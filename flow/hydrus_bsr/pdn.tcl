@@ -11,12 +11,23 @@ foreach {layer width spacing pitch offset} $core_straps {
   add_pdn_stripe -grid core -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $offset
 }
 
+# The bump array is centred on the die, with as many columns and rows as
+# keep every pad inside it.
+set die [$block getDieArea]
+set die_width [expr {double([$die dx]) / $micron}]
+set die_height [expr {double([$die dy]) / $micron}]
+set bump_columns [expr {int(($die_width - $bump_pad) / $bump_pitch) + 1}]
+set bump_rows [expr {int(($die_height - $bump_pad) / $bump_pitch) + 1}]
+set bump_origin_x [expr {($die_width - ($bump_columns - 1) * $bump_pitch) / 2}]
+set bump_origin_y [expr {($die_height - ($bump_rows - 1) * $bump_pitch) / 2}]
+puts [format "bumps: %d columns from %.3f um, %d rows from %.3f um" $bump_columns $bump_origin_x $bump_rows $bump_origin_y]
+
 # The mesh straps start at the first bump's column or row, moved by
 # mesh_shift. Offsets count from the core's corner to the middle of the strap.
 set core [$block getCoreArea]
-set bump_start [expr {$bump_origin + $mesh_shift}]
 foreach {layer width spacing pitch} $mesh_straps {
   set corner [expr {double([expr {$layer eq "M8" ? [$core yMin] : [$core xMin]}]) / $micron}]
+  set bump_start [expr {($layer eq "M8" ? $bump_origin_y : $bump_origin_x) + $mesh_shift}]
   set offset [expr {fmod($bump_start - $corner, $pitch)}]
   add_pdn_stripe -grid core -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $offset
 }

@@ -38,9 +38,9 @@ set side_pins {
 }
 
 # power grid
-# The bumps stand on one 50 um array over the whole block, VDD and VSS
+# The bumps stand on one 50 um array centred on the block, VDD and VSS
 # alternating as on a checkerboard: the bump at column i and row j, counted
-# from the first at bump_origin, is VDD where i + j is even.
+# from the south-west one, is VDD where i + j is even.
 set rail_width 0.018
 set core_straps {
   M5 0.12 0.072 2.16 1.50
@@ -60,7 +60,6 @@ set mesh_shift -1.25
 set cut_pitches {M6 0.078 M8 0.114}
 set bump_pitch 50.0
 set bump_pad 16.0
-set bump_origin 25.0
 set source_spacing 4.0
 
 # taps
