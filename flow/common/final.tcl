@@ -13,6 +13,27 @@ set_mode layout
 read_sdc_strict $::env(SDC)
 add_modes $other_modes
 
+# metal under the pins of inputs that nothing reads
+# The router draws no wire on a net without loads, so such a pin had only its pin shape and label
+# in the GDS, and nothing for a wire from outside to land on.
+set block [ord::get_db_block]
+set covered 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [llength [$net getITerms]] > 0} {
+    continue
+  }
+  $net setSpecial
+  set swire [odb::dbSWire_create $net ROUTED]
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      odb::dbSBox_create $swire [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] IOWIRE
+    }
+  }
+  incr covered
+}
+puts "pins: metal under $covered pins of unread inputs"
+
 # the database and DEF first, since extraction drops the router's patches
 write_db $out/final.odb
 write_def $out/final.def
