@@ -87,10 +87,12 @@ model:
 # Flat timing, the IR maps and the workload power read the sign-off runs' netlists, parasitics and drop.
 .PHONY: signoff signoff-checks signoff-checks-selftest
 SIGNOFF_JOBS ?= 6
+# --release adds the release bars, under which nothing may be open
+SIGNOFF_FLAGS ?= --record
 signoff: hbsr_port-final hydrus_bsr-final
 	status=0; \
-	signoff run signoff/hbsr_port.toml --record -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/hbsr_port || status=1; \
-	signoff run signoff/hydrus_bsr.toml --record -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/hydrus_bsr || status=1; \
+	signoff run signoff/hbsr_port.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/hbsr_port || status=1; \
+	signoff run signoff/hydrus_bsr.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/hydrus_bsr || status=1; \
 	$(MAKE) checks CHECK_STAGE=final || status=1; \
 	$(MAKE) signoff-checks || status=1; \
 	exit $$status

@@ -192,6 +192,32 @@ if {[file size $clock_report] > 0} {
   miss "registers without a clock, see $clock_report"
 }
 
+# clock arrival at the registers of each level, the mean of early and late
+set arrivals [::clock_arrival::sinks noc_clk]
+if {[dict size $arrivals] != 1} {
+  miss "no single set of clock arrivals at the registers"
+}
+set by_level {}
+dict for {pin time} [lindex $arrivals 1] {
+  set level top
+  if {[regexp {^([^/]+)/} [get_full_name $pin] -> head] && $head in $partitions} {
+    set level partitions
+  }
+  dict lappend by_level $level $time
+}
+foreach level {top partitions} {
+  if {![dict exists $by_level $level]} {
+    miss "no clocked register in the $level"
+  }
+  set times [lsort -real [dict get $by_level $level]]
+  set count [llength $times]
+  set low [lindex $times [expr {$count / 100}]]
+  set high [lindex $times [expr {$count - 1 - $count / 100}]]
+  puts [format "flat clock %s noc_clk %s: %d registers, latency %.1f to %.1f ps, mean %.1f ps, spread %.1f ps, %.1f ps without the earliest and latest 1%%" \
+    $corner $level $count [lindex $times 0] [lindex $times end] [expr {[tcl::mathop::+ {*}$times] / $count}] \
+    [expr {[lindex $times end] - [lindex $times 0]}] [expr {$high - $low}]]
+}
+
 # slack
 proc side_figures {side} {
   set worst [lindex [find_timing_paths -path_delay $side -sort_by_slack] 0]
