@@ -1,7 +1,7 @@
 Design review
 =============
 
-The architecture was reviewed against the requirements before design work, by working concrete cases through it. Rows R1 to R11 come from the first review and S1 to S4 from a second one. Each row gives the case that fails, its severity, the fix that was made in the architecture or the reason for none, and the test or run that covers it. Bench runs are named as in the testbench, ``make model`` runs the protocol models, and flow checks are named by their make targets.
+The architecture was reviewed against the requirements before design work, by working concrete cases through it. Rows R1 to R11 come from the first review and S1 to S4 from a second one. Rows C1, C2, C3 and C5 are the findings of the review of the first signed-off layouts, and V1 to V12 come from a third review, of the clock trees and the power grid that answer them, held before the layouts were rebuilt. Each row gives the case that fails, its severity, the fix that was made in the architecture or the reason for none, and the test or run that covers it. Bench runs are named as in the testbench, ``make model`` runs the protocol models, and flow checks are named by their make targets.
 
 .. list-table::
    :header-rows: 1
@@ -87,3 +87,83 @@ The architecture was reviewed against the requirements before design work, by wo
      - medium
      - The W pull protocol. The spine pulls beats ahead of the FIFO head at a fixed latency into a W buffer of 7 slots per channel.
      - workload run (W beats per cycle at the channel ports), partial and idle runs against it, throughput run (write beats per kcycle)
+   * - C1
+     - The top's registers sat at 486 to 509 ps at SS and delay cells pushed each partition's registers out to the same mean, so about half of the period was clock tree, and every 100 ps of tree that two registers did not share cost about 10 ps of setup and hold margin.
+     - high
+     - Clock trees: a budget from the derates, the partition's root gate at its registers' mean location, leaves of 32 sinks within 40 um at a 65 ps aim, SRAM clocks under the root buffer, and at most 15 ps between the levels' means. An east clock pin was measured and not taken.
+     - record r09, runs L1 to L6 (clock latency and skew before and after at SS and FF), P9 and T15 (sign-off's clock check), F3 (flat clock arrival of both levels)
+   * - C2
+     - About 18,000 hold buffers at the top and 6,000 in each partition, with hold repair allowed to add 40%.
+     - high
+     - The trees of C1, scan chains ordered by clock leaf after the tree, SRAM clocks ahead of their registers, a 12 ps minimum input delay on the spine inputs from the top's registers, and the kit's HB delay cells for hold at every stage.
+     - record r10, ``cell-classes-port`` and ``cell-classes-top`` (hold cells by the pins that they end on), K3
+   * - C3
+     - Each supply's bumps stood on their own 50 um grid with the other net offset by (25, 25) um, which doubled the bumps of a 50 um array.
+     - high
+     - One 50 um checkerboard array, centred on the die after V9, with the M8 and M9 mesh widened to 2.0 um straps every 5 um.
+     - records r08 and r09, runs I2 to I4 and I6 (drop of both levels and rails at full-load power), T15 (sign-off's drop check)
+   * - C5
+     - The partition chains held about 2,227 flops and the top's three ``noc_clk`` chains about 4,200, so the tester shifted 1.8 times longer than balanced chains need.
+     - medium
+     - Six top ``noc_clk`` chains with the top's scan ports widened to 31 bits, and the longest ``noc_clk`` chain held within 10% of the mean.
+     - record r08, ``scan-shift-top`` (31 chains, ``--balance 0.10``), K2 and K3
+   * - V1
+     - A path from a partition's ``spn_ar`` register to the request buffer at the spine's east end parts near the top's root, 0.1 x 500 = 50 ps of derate at SS, which no port budget showed.
+     - high
+     - A row for paths between the levels in the budget of Clock trees, taken from the 150 ps that the spine's port budget keeps beyond its wire, and measured by flat timing.
+     - F3 (flat setup and hold across the boundary, register to register, at SS and FF)
+   * - V2
+     - The 20 ps minimum input delay on ``spn_*`` assumed the top's launching register at most 7 ps ahead of the partition's mean, while the budget allowed 15 ps, and the delay cells could only add delay, so a partition that came out late was not caught.
+     - high
+     - The minimum input delay is 12 ps (27.6 ps clock to output at FF less 15 ps), and the flow stops when a partition's registers end more than 15 ps from the top's mean, early or late.
+     - T15 (the top's tree stage), F3
+   * - V3
+     - The registers' mean location of the partition falls on the SRAM column, so legalizing put the root gate and its enable register 23 um apart on opposite sides of it, and the 300 ps budget left out the pin's wire and the gate.
+     - high
+     - Both cells move side by side to the nearer side of the macros before the tree is built, and the budget row counts the wire and the gate.
+     - P9 (placement of both cells, gating and setup slack of the enable path)
+   * - V4
+     - The free-running tree and the gated tree were not said to be balanced, the spread row counted the early enable register and the SRAMs, the reading of sign-off's 5% or 30 ps rule was not stated, and a change of ``cfg_`` might put the early enable register on a port path.
+     - medium
+     - Both trees are one tree that the tree builder balances, the spread row leaves out the enable register and the SRAMs and keeps 30 ps, and the enable register reads only registered ``cfg_`` values.
+     - P9 (sign-off's clock check of registers on port paths)
+   * - V5
+     - The list of ungated registers left out the reset synchronizer, which must keep sampling ``noc_rst_n`` while the gate is closed.
+     - medium
+     - The reset synchronizer and the ``sts_*`` registers are named as free-running. They already were in the RTL.
+     - resets run (each reset while the partitions sleep)
+   * - V6
+     - The table asked 25 to 45 ps of SRAM lead, the flow aimed at 45 ps and reached 29 to 38 ps, and the hold of the SRAM pins at FF was not derived.
+     - medium
+     - The lead is aimed at 45 ps and bounded by the first level under the root buffer, and the hold is derived in the budget. The count of hold cells that end on SRAM pins is measured.
+     - ``cell-classes-port`` (hold cells on SRAM pins), K3
+   * - V7
+     - The 65 ps aim at SS against the 60 ps limit at TT rested on an underived slew ratio, and the clock gates' and the SRAM buffers' nets were not covered.
+     - medium
+     - The ratio is given in the budget, and sign-off measures every clock pin at TT.
+     - P9 and T15 (sign-off's clock slew at TT)
+   * - V8
+     - Chains ordered by leaf still cross about 340 groups each, and a shift out of the early enable register needs about 200 ps of hold.
+     - medium
+     - The crossings and the enable register's padding are stated, and their hold cells are counted.
+     - ``cell-classes-port`` (hold cells on SI pins), ``scan-shift-port``
+   * - V9
+     - The array from (25, 25) um left the north 43 um without bumps, so a cell there was up to 91 um from a VSS bump.
+     - medium
+     - The array is centred on the die, 7 by 8 bumps, at most 66 um from any point to a bump of each supply.
+     - I6 and T15 (drop of both rails at full-load power)
+   * - V10
+     - The pads were not drawn, and three straps of the other supply pass under every pad, and the two levels' drop checks left the M6 between two M7 crossings out.
+     - medium
+     - The pads land by vias only on their own supply's M9 straps, which the integration manual states, and the uncounted M6 is named.
+     - doc/integration.rst (Supplies and bumps)
+   * - V11
+     - The partition's ``s_axi_*`` budget gave 30 ps to the top's port buffer and wire where 34 ps were measured, so 470 + 34 + 413 + 30 = 947 ps.
+     - low
+     - The partition's ``s_axi_*`` delays are 505 ps, which leaves 408 ps inside.
+     - P9 and T15 (port paths), F3
+   * - V12
+     - The top's tree script said that the partitions' registers come some 60 ps ahead of the top's mean, against 20 to 50 ps in the specification.
+     - low
+     - Both say 20 to 40 ps, as measured, and the flow stops beyond 15 ps after the delay cells.
+     - T15 (the top's tree stage)

@@ -241,13 +241,13 @@ The block has one supply pair, VDD and VSS. Their pins in the LEF are the top's 
    * - pitch
      - 50 um in both directions
    * - first bump
-     - at (25, 25) um from the south-west corner
+     - at (20.181, 13.190) um from the south-west corner, so that the array is centred on the die
    * - array
-     - 7 columns and 7 rows, 49 bumps
+     - 7 columns and 8 rows, 56 bumps
    * - supplies
-     - VDD and VSS alternating as on a checkerboard. The bump at column i and row j, counted from 0 at the first bump, is VDD where i + j is even, so 25 are VDD and 24 VSS.
+     - VDD and VSS alternating as on a checkerboard. The bump at column i and row j, counted from 0 at the first bump, is VDD where i + j is even, so 28 are VDD and 28 VSS.
    * - pad
-     - 16 um on M9, centred on the bump. Three straps of each supply pass under every pad.
+     - 16 um, centred on the bump, above M9. Three M9 straps of each supply pass under every pad, and the pad must land by vias only on the three of its own supply.
 
 Static IR drop must stay within 3% per rail at 1.25 times full-load power, 2.4% at full-load power. Of the 2.4% the top takes 2.0% from the bumps to the partitions' supply pins, and each partition 0.4% from its pins to its cells. The block's sign-off feeds each bump at the nominal supply, so the drop in the package and the bumps comes on top and belongs to the chip. The drop measured at the partition was 0.287% on the first pass's layout at full-load power (run I2). The top's drop with the bump array is recorded in run T14.
 

@@ -261,43 +261,49 @@ Clocking
 Clock trees
 ~~~~~~~~~~~
 
-Every register of a level is clocked through one tree built from that level's clock pin. The trees are sized against the derates. Sign-off times clock paths with 5% early and late derates, so a path whose launching and capturing clocks part L ps before the registers loses 0.1 L of setup margin and of hold margin. The 943 ps period keeps about 30 ps for that after the 30 ps uncertainty and the slowest paths, and hold has 8 ps of uncertainty and a 6 ps repair margin, which sets the budget below. Latencies are the mean of early and late arrival at SS unless a corner is named.
+Every register of a level is clocked through one tree built from that level's clock pin. The trees are sized against the derates. Sign-off times clock paths with 5% early and late derates, so a path whose launching and capturing clocks part L ps before the registers loses 0.1 L of setup margin and of hold margin. Inside a partition the 943 ps period keeps about 30 ps for that after the 30 ps uncertainty and the slowest paths, and hold has 8 ps of uncertainty and a 6 ps repair margin. Latencies are the mean of early and late arrival at SS unless a corner is named.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 16 50
+   :widths: 30 18 52
 
    * - Quantity
      - Budget
      - Reason
    * - partition tree, clock pin to registers
      - at most 300 ps
-     - 30 ps of derate on paths that part at the root, about six levels of 40 to 50 ps at SS
+     - the pin's wire to the root gate at the registers' mean location and the gate (about 90 ps), then about four levels of 40 to 50 ps at SS; 0.1 x 300 = 30 ps of derate on paths that part at the root
    * - spread of a partition's registers
      - at most 30 ps
-     - registers on port paths within 30 ps of the mean (sign-off's clock check)
+     - sign-off keeps registers on port paths within 5% of the period or 30 ps of the mean, and the tighter reading, 30 ps, is kept. The enable register and the SRAMs, which are clocked early on purpose, are not counted.
    * - top registers, mean
      - at most 500 ps
      - the farthest partition pin (about 200 ps over 300 um of trunk) plus the partition's own tree
+   * - paths between the levels
+     - at most 50 ps of derate at SS
+     - their clocks part in the top's trunk, up to 470 ps before the registers. The 0.1 x 470 = 47 ps come out of the 150 ps that the spine's 450 ps port budget keeps beyond its wire (Port budgets), and flat timing of both levels measures them.
    * - partitions' registers against the top's mean
-     - within 15 ps
-     - both levels count their port budgets from their own mean
-   * - SRAM clock ahead of the registers beside it, at FF
-     - 25 to 45 ps
-     - the SRAM's 50 ps hold against a register's 29 ps clock to output
+     - within 15 ps at SS
+     - the flow stops if a partition ends further off. The partition's minimum input delay of 12 ps on ``spn_*`` and ``cfg_*`` follows from it: 29 ps clock to output at FF, 27.6 ps with the derate, less 15 ps.
+   * - SRAM clock ahead of the registers of the nearest leaf, at FF
+     - aimed at 45 ps, at least 25 ps
+     - the SRAM's inputs need 50 ps of hold and 8 ps of uncertainty. A register gives 27.6 ps of clock to output, and the wire and logic before the pin the rest, so that no hold cell should end on an SRAM pin.
+   * - clock slew at the registers
+     - 65 ps aim at SS
+     - sign-off allows 60 ps at TT. The kit's buffers switch about 1.3 times faster at TT than at SS, so 65 ps at SS is about 50 ps at TT. The clock gates inserted by synthesis drive about seven registers each, and each SRAM's clock buffer drives two clock pins, and these nets are held to the same aim by the tree builder.
 
-In the partition the root clock gate and its enable register stand at the mean location of the partition's registers (about 47, 63 um), so that no leaf is farther from the root than half the diagonal. The free-running registers have a tree of their own from the pin. A leaf drives up to 32 registers or clock gates within 40 um, and aims at a 65 ps slew at SS, which keeps the clock pins under the 60 ps limit at TT. Leaves of 7 sinks at a 50 ps aim, as first built, gave 1,290 leaves in 7 levels. Synthesis adds about 1,230 clock gates of about seven registers each, which drive their registers directly.
+In the partition the root clock gate and its enable register stand side by side at the mean location of the partition's registers. That location (about 47, 63 um) falls on the SRAM column, so both cells move to the nearer side of it (the west side, about 36 um from the west edge) before the tree is built. The free-running registers (the AXI input skid registers, the ``spn_r``, ``spn_b``, ``spn_x`` and ``cfg_`` input registers, the status registers and the reset synchronizer) are sinks of the same tree, and the tree builder balances the branches behind the gate against them. A leaf drives up to 32 registers or clock gates within 40 um. Leaves of 7 sinks at a 50 ps aim, as first built, gave 1,290 leaves in 7 levels. Synthesis adds about 1,230 clock gates of about seven registers each, which drive their registers directly.
 
-The SRAMs' clock pins stay off the tree while it is built, since the tree builder would give them a tree of their own, clocked far from their registers. Each SRAM then gets one buffer beside its clock pins, driven from the first level under the root buffer. Its clock comes 29 to 38 ps ahead of the registers of the nearest leaf at FF, which takes up most of the 50 ps hold of its data pins without padding each pin.
+The SRAMs' clock pins stay off the tree while it is built, since the tree builder would give them a tree of their own, clocked far from their registers. Each SRAM then gets one buffer beside its clock pins. The buffer first hangs from the net above the nearest register leaf, and climbs the tree one level at a time until its clock comes at least 45 ps ahead of that leaf's registers at FF, but never above the first level under the root buffer. The SRAMs reach that level at 28 to 36 ps ahead.
 
-At the top, the tree builder balances each partition's clock pin by the latest register of the partition's timing view, less a reserve for routing, so the partitions' registers would come about 20 to 50 ps ahead of the top's mean. One or two BUFx4 delay cells in front of each partition's clock pin take that up. The top's leaves take the same 32 sinks within 40 um and 65 ps aim, and the tree keeps its own skew within 30 ps. A clock pin on the east edge at the spine, beside the channel slices, was tried as well: the top's registers came at a mean of 500 ps against 471 ps from the west edge, because the farthest partitions' pins set the top's latency, so the pin stays at the west end with the APB and test pins.
+At the top, the tree builder balances each partition's clock pin by the latest register of the partition's timing view and a reserve for routing, so the partitions' registers would come about 20 to 40 ps ahead of the top's mean. One or two BUFx4 delay cells in front of each partition's clock pin take that up, and the flow stops if a partition then ends more than 15 ps from the top's mean. The top's leaves take the same 32 sinks within 40 um and 65 ps aim, and the tree keeps its own skew within 30 ps, which gave fewer hold cells than no limit. A clock pin on the east edge at the spine, beside the channel slices, was tried as well: the top's registers came at a mean of 500 ps against 471 ps from the west edge, because the farthest partitions' pins set the top's latency, so the pin stays at the west end with the APB and test pins.
 
-After the tree is built, each scan chain is stitched again in the same order, with the flops of one clock leaf kept together, so that a shift from QN to SI between neighbours shares the whole clock path. Hold repair may use the kit's HB delay cells, whose pins sit on the same tracks as the buffers' and which the router reached without violations at both levels.
+After the tree is built, each scan chain is stitched again in the same order, with the flops of one clock leaf kept together, and the synchronizers' first stages first as before. A chain still moves from one leaf to another about 340 to 390 times, and the hold of each such shift is repaired like any other path. The enable register, which is clocked about 200 ps ahead of the leaves, needs several delay cells between its QN and the next SI. Hold repair may use the kit's HB delay cells, whose pins sit on the same tracks as the buffers' and which the router reached without violations at both levels.
 
 Root clock gate
 ~~~~~~~~~~~~~~~
 
-Each partition has one clock gate (``hbsr_clk_gate``, an integrated clock gate cell) beside its clock pin. It gates every register of the partition except the AXI input skid registers, the ``spn_r``, ``spn_b``, ``spn_x`` and ``cfg_`` input registers and the enable register. The enable register takes the OR of every unit's ``*_busy`` output, the valid of each AXI skid register and a change of any ``cfg_`` input. Outstanding credits and the valid of each ``spn_`` input register are held in the busy outputs. The register resets to 1 and is held at 1 while the synchronized reset is asserted and for two cycles after, so the gated logic is clocked through its synchronous reset. The gate's test enable is ``scan_en``.
+Each partition has one clock gate (``hbsr_clk_gate``, an integrated clock gate cell) at the root of its tree (Clock trees). It gates every register of the partition except the AXI input skid registers, the ``spn_r``, ``spn_b``, ``spn_x`` and ``cfg_`` input registers, the ``sts_*`` output registers, the reset synchronizer and the enable register. The enable register takes the OR of every unit's ``*_busy`` output, the valid of each AXI skid register and a change of any ``cfg_`` input register, so no path from a port reaches it. Outstanding credits and the valid of each ``spn_`` input register are held in the busy outputs. The register resets to 1 and is held at 1 while the synchronized reset is asserted and for two cycles after, so the gated logic is clocked through its synchronous reset. The gate's test enable is ``scan_en``.
 
 The gate samples its enable at the root of the partition tree, while the registers that feed the enable are clocked at the leaves, later by the insertion delay of the tree. The edge at the gate therefore comes early against the data, and an enable that still settles in logic when that edge arrives would clip or drop a clock pulse. To avoid this, the enable is taken from a register that is clocked from the root net beside the gate, so its clock is as early as the gate's and the path from the register to the gate is a short wire. Only the path into the enable register loses the insertion delay, and that path is a shallow OR of registered flags. It is timed with propagated clocks at the slow corner like any other path, with no exception.
 
@@ -456,7 +462,7 @@ The spine height and the column width were set from the first global route of th
 Power grid
 ~~~~~~~~~~
 
-The bumps stand on one 50 um array over the whole top, starting at (25, 25) um, with VDD and VSS alternating as on a checkerboard (VDD where the column and row indices add up to an even number). That gives 25 VDD and 24 VSS bumps, and the nearest bumps of one supply stand 70.7 um apart. Each bump has a 16 um pad on M9, and sign-off feeds each supply at points on the straps under its pads.
+The bumps stand on one 50 um array centred on the top, with VDD and VSS alternating as on a checkerboard (VDD where the column and row indices, counted from the south-west bump, add up to an even number). The array has as many columns and rows as keep every 16 um pad inside the die: 7 columns from x = 20.181 um and 8 rows from y = 13.190 um, 28 VDD and 28 VSS bumps. The nearest bumps of one supply stand 70.7 um apart. A point inside the array is at most 50 um from a bump of each supply, and no point of the die more than 66 um, where the array first started at (25, 25) um and left the north 43 um without bumps (up to 91 um to a VSS bump). The pads are not drawn in this block. The chip's pads stand above M9 and land by vias only on the M9 straps of their own supply under each pad, while the straps of the other supply pass under the pad without a via. Sign-off feeds each supply at points on its own straps under its pads.
 
 .. list-table::
    :header-rows: 1
@@ -487,7 +493,7 @@ The bumps stand on one 50 um array over the whole top, starting at (25, 25) um, 
      - row pitch
      - rails
 
-The checkerboard halves each supply's bumps against a grid that put each supply on its own 50 um array, so current reaches a cell over up to 50 um of mesh instead of 35. The M8 and M9 straps were widened from 1.6 um every 10 um to 2.0 um every 5 um for each supply, 2.5 times the metal, to hold the top's drop inside its 2.0% share at full load with a quarter of it in hand. The partitions take their supply only from the top's M7 straps, which cross each partition every 10.8 um and meet its M6 supply pins at every crossing. The vias between M6 and M7 use a cut pitch of 0.078 um and those between M8 and M9 0.114 um, since the grid generator's default arrays break the kit's via spacing.
+The checkerboard halves each supply's bumps against a grid that put each supply on its own 50 um array, so current reaches a cell over up to 50 um of mesh instead of 35. The M8 and M9 straps were widened from 1.6 um every 10 um to 2.0 um every 5 um for each supply, 2.5 times the metal, to hold the top's drop inside its 2.0% share at full load with a quarter of it in hand. The partitions take their supply only from the top's M7 straps, which cross each partition every 10.8 um and meet its M6 supply pins at every crossing. The two levels' drops are measured apart and added. The partition's check feeds all of its M6 supply pins, and the top's check adds each partition's own sign-off power to its instance, so the M6 between two M7 crossings (at most 5.4 um of a 0.288 um strap) is counted at neither level. The vias between M6 and M7 use a cut pitch of 0.078 um and those between M8 and M9 0.114 um, since the grid generator's default arrays break the kit's via spacing.
 
 
 Sizes and margins
@@ -526,9 +532,9 @@ The partition's budgets are derived from these and from the wire delay of the sp
      - Left inside
      - Derivation
    * - ``s_axi_*``
-     - 500 ps
-     - 413 ps
-     - 470 ps outside the die, plus 30 ps for the top's port buffer in the 14 um strip and about 20 um of wire to the partition's edge (34 ps measured)
+     - 505 ps
+     - 408 ps
+     - 470 ps outside the die, plus 35 ps for the top's port buffer in the 14 um strip and about 20 um of wire to the partition's edge (34 ps measured)
    * - ``spn_*``, ``cfg_*``, ``sts_*``
      - 450 ps
      - 463 ps
