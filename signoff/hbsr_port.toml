@@ -45,6 +45,21 @@ modes = ["shift"]
 input_ns = [0.0, 2.5]
 driver = "BUFx4_ASAP7_75t_L"
 
+# The spine and configuration inputs come from the top's registers, whose clock to output at FF less
+# the 15 ps that they may stand ahead of the partition's mean leaves 12 ps at the least (specification,
+# Clocking), in every mode.
+[[timing.port]]
+name = "spn_*"
+input_ns = [0.012, 0.45]
+output_ns = [0.0, 0.45]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = "cfg_*"
+input_ns = [0.012, 0.45]
+driver = "BUFx4_ASAP7_75t_L"
+
 [[timing.port]]
 name = "*"
 input_ns = [0.0, 0.0]
@@ -59,20 +74,6 @@ input_ns = [0.0, 0.5]
 output_ns = [0.0, 0.5]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5
-
-[[timing.port]]
-name = "spn_*"
-modes = ["func"]
-input_ns = [0.0, 0.45]
-output_ns = [0.0, 0.45]
-driver = "BUFx4_ASAP7_75t_L"
-load_ff = 5
-
-[[timing.port]]
-name = "cfg_*"
-modes = ["func"]
-input_ns = [0.0, 0.45]
-driver = "BUFx4_ASAP7_75t_L"
 
 [[timing.port]]
 name = "sts_*"
