@@ -1,7 +1,7 @@
 Hydrus-BSR integration
 ======================
 
-Hydrus-BSR is delivered as the hard block ``hydrus_bsr``, 340.362 x 376.380 um in ASAP7, which holds six copies of the hardened partition ``hbsr_port``. Its function, ports and registers are given in the Hydrus-BSR specification and the Hydrus-BSR interface document. This manual gives what the chip needs to place, clock, reset, supply and test the block. Measured figures come from the views of the layouts of runs P8 (partition) and T14 (top), built by ``make views``, unless another run is named, and they change with each layout.
+Hydrus-BSR is delivered as the hard block ``hydrus_bsr``, 340.362 x 376.380 um in ASAP7, which holds six copies of the hardened partition ``hbsr_port``. Its function, ports and registers are given in the Hydrus-BSR specification and the Hydrus-BSR interface document. This manual gives what the chip needs to place, clock, reset, supply and test the block. Measured figures come from run V3, the views that ``make views`` built from the layouts of runs P9 (partition) and T15 (top), unless another run is named, and they change with each layout.
 
 
 Views and corners
@@ -68,42 +68,42 @@ Every port budget counts from the mean clock arrival at the block's registers, n
      - Latest register (ps)
    * - ``noc_clk``
      - SS
-     - 495.8
-     - 295.6
-     - 569.9
+     - 440.1
+     - 229.9
+     - 484.3
    * - ``noc_clk``
      - TT
-     - 368.7
-     - 221.8
-     - 421.4
+     - 327.1
+     - 176.0
+     - 359.2
    * - ``noc_clk``
      - FF
-     - 295.9
-     - 178.8
-     - 336.6
+     - 263.0
+     - 145.1
+     - 289.3
    * - ``pclk``
      - SS
-     - 92.3
-     - 89.6
-     - 95.0
+     - 54.2
+     - 51.9
+     - 56.6
    * - ``pclk``
      - TT
-     - 70.6
-     - 68.5
-     - 72.7
+     - 41.0
+     - 39.1
+     - 42.9
    * - ``pclk``
      - FF
-     - 58.6
-     - 56.9
-     - 60.5
+     - 33.4
+     - 31.9
+     - 35.1
 
-The mean counts the top's own registers. The earliest and latest registers of ``noc_clk`` include the partitions' registers, whose own mean lies 238.0, 176.5 and 141.8 ps behind the partition's clock pin at SS, TT and FF. The block's sign-off drives each clock pin with a BUFx4 of the kit, which moves the mean about 22 ps later at SS (453.8 ps against 431.5 ps from an ideal edge on the layout of run T13).
+The mean counts the top's own registers. The earliest and latest registers of ``noc_clk`` include the partitions' registers, whose own mean lies 231.6, 171.7 and 138.3 ps behind the partition's clock pin at SS, TT and FF. The block's sign-off drives each clock pin with a BUFx4 of the kit. On the layout of run T13 that moved the mean about 22 ps later at SS (453.8 ps against 431.5 ps from an ideal edge), and the shift has not been measured on the layout of run T15.
 
 The block expects the following of each clock source.
 
 * The jitter of the source and the skew between the chip's registers and the block's mean arrival stay within the clock uncertainty that the block was signed off with, 30 ps for setup and 8 ps for hold.
-* The pin is driven at least as strongly as by a BUFx4 of the kit. The pins load 12.4 fF (``noc_clk``) and 8.3 fF (``pclk``) at SS.
-* High and low pulses are at least 116 and 175 ps on ``noc_clk`` and 71 and 67 ps on ``pclk`` at SS, the models' pulse width limits.
+* The pin is driven at least as strongly as by a BUFx4 of the kit. The pins load 15.0 fF (``noc_clk``) and 4.3 fF (``pclk``) at SS.
+* High and low pulses are at least 137 and 184 ps on ``noc_clk`` and 69 and 59 ps on ``pclk`` at SS, the models' pulse width limits at an ideal edge. The limits change with the slew at the pin, and the models give them for the slew in use.
 * Both clocks run while either reset is asserted.
 
 
@@ -177,7 +177,7 @@ The table gives what the block assumes at each interface, counted from the mean 
      - BUFx4
      - 5 fF
 
-The budgets of the top are those of the requirements, and the partitions' budgets inside are derived from them (Hydrus-BSR specification, Port budgets). No path runs from an input to an output inside the block. The AXI and APB ports keep their budgets in ``shift``. Chain 3 and ``presetn`` count from ``pclk``, the other chains and ``noc_rst_n`` from ``noc_clk``.
+The budgets of the top are those of the requirements, and the partitions' budgets inside are derived from them (Hydrus-BSR specification, Port budgets). Inside the block each partition takes 505 ps on its ``s_axi_*`` ports and 450 ps on ``spn_*``, ``cfg_*`` and ``sts_*``, and assumes a minimum input delay of 12 ps on its ``spn_*`` and ``cfg_*`` inputs from the spine. The partition's constraints carry these values. No path runs from an input to an output inside the block. The AXI and APB ports keep their budgets in ``shift``. Chain 3 and ``presetn`` count from ``pclk``, the other chains and ``noc_rst_n`` from ``noc_clk``.
 
 The standalone constraints express each budget with ``-reference_pin`` on the register whose clock arrival lies nearest the mean at that corner. A chip timing the block from its netlist and SPEF reads the constraints of the corner in use.
 
@@ -197,7 +197,7 @@ Every signal pin lies on the die edge. Exact shapes are in the LEF.
      - Layers
    * - ``s0_axi_*``, ``s1_axi_*``, ``s2_axi_*``
      - north
-     - 5.9 to 86.8, 112.1 to 193.2, 218.4 to 299.4
+     - 21.5 to 71.8, 127.8 to 178.1, 234.0 to 284.4
      - M5, M7
    * - ``s3_axi_*``, ``s4_axi_*``, ``s5_axi_*``
      - south
@@ -209,11 +209,11 @@ Every signal pin lies on the die edge. Exact shapes are in the LEF.
      - M4, M6
    * - ``m1_axi_*``
      - east
-     - 188.3 to 222.2
+     - 188.3 to 223.6
      - M4, M6
    * - ``m2_axi_*``
      - east
-     - 145.8 to 188.2
+     - 151.5 to 188.2
      - M4, M6
    * - ``m3_axi_*``
      - east
@@ -249,7 +249,7 @@ The block has one supply pair, VDD and VSS. Their pins in the LEF are the top's 
    * - pad
      - 16 um, centred on the bump, above M9. Three M9 straps of each supply pass under every pad, and the pad must land by vias only on the three of its own supply.
 
-Static IR drop must stay within 3% per rail at 1.25 times full-load power, 2.4% at full-load power. Of the 2.4% the top takes 2.0% from the bumps to the partitions' supply pins, and each partition 0.4% from its pins to its cells. The block's sign-off feeds each bump at the nominal supply, so the drop in the package and the bumps comes on top and belongs to the chip. The drop measured at the partition was 0.287% on the first pass's layout at full-load power (run I2). The top's drop with the bump array is recorded in run T14.
+Static IR drop must stay within 3% per rail at 1.25 times full-load power, 2.4% at full-load power. Of the 2.4% the top takes 2.0% from the bumps to the partitions' supply pins, and each partition 0.4% from its pins to its cells. The block's sign-off feeds each bump at the nominal supply, so the drop in the package and the bumps comes on top and belongs to the chip. The drops of both levels at full-load power on the layouts of runs P9 and T15 are given in the README (Status), and their maps in runs/ir.
 
 
 Scan
@@ -264,7 +264,7 @@ The block has 31 scan chains, each in one clock domain, between ``scan_in[30:0]`
    * - Scan ports
      - Chains
      - Clock
-     - Flops a chain (run K2)
+     - Flops a chain (runs P9 and T15)
    * - 0, 1, 2, 28, 29, 30
      - the top's own
      - ``noc_clk``
@@ -314,9 +314,8 @@ Known limitations
 -----------------
 
 * The kit's SRAM (``fakeregfile_128x64``) has a typical model only, which the block uses at every corner with twice the on-chip variation of the cells. Every timing figure through the 30 SRAMs is therefore an estimate, among them the partition's internal setup and hold at SS and FF and the minimum period in the models. The drop figures and the power budgets take each SRAM at 1.5 mW at full rate, also an estimate.
-* The top's timing model gives the outputs that are launched inside the partitions (``s<N>_axi_*``) 10 to 13 ps early at SS and 5 to 6 ps at FF against timing of the top's netlist (``make views-check``, layout of T14). Setup at the chip on those outputs needs that margin. Outputs launched by the top's own registers agree within 1 ps.
+* The top's timing model gives the outputs that are launched inside the partitions (``s<N>_axi_*``) early against timing of the top's netlist (``make views-check``, run V3), by 12.8 to 12.9 ps in their late arrival and 10.1 to 10.2 ps in their early arrival at SS, and by 5.4 to 5.9 ps at FF. Setup at the chip on those outputs needs 13 ps of margin at SS. The cause is not known. Outputs launched by the top's own registers agree within the check's 2 ps.
 * The timing models leave out path exceptions that have ``-to`` or ``-through``. The clock-to-clock bounds lie inside the block, but in ``shift`` the model of the top has a setup and hold arc from ``presetn`` to ``noc_clk`` that the constraints do not ask for. ``presetn`` is asynchronous to ``noc_clk`` there.
-* The inputs ``apb_pwdata[31:3]``, which no register reads, have pin shapes and labels in the GDS but no metal under them (``make views-check``).
 * The three SPEF files of a level hold one extraction, since the kit has one set of extraction rules.
 * The timing models hold no power or noise data.
 * The physical netlist has not been through LVS, and the top's abstract has not been placed in a design above it.

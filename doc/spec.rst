@@ -502,7 +502,7 @@ Sizes and margins
 Port budgets
 ~~~~~~~~~~~~
 
-Port delays count from the mean clock arrival at the port registers, and setup uncertainty is 30 ps and hold uncertainty 8 ps. The top's budgets are fixed by the requirements.
+Port delays count from the mean clock arrival at the port registers, and setup uncertainty is 30 ps and hold uncertainty 8 ps. Minimum delays are 0 unless a row gives one. The top's budgets are fixed by the requirements.
 
 .. list-table::
    :header-rows: 1
@@ -536,7 +536,7 @@ The partition's budgets are derived from these and from the wire delay of the sp
      - 408 ps
      - 470 ps outside the die, plus 35 ps for the top's port buffer in the 14 um strip and about 20 um of wire to the partition's edge (34 ps measured)
    * - ``spn_*``, ``cfg_*``, ``sts_*``
-     - 450 ps
+     - 450 ps, and a minimum input delay of 12 ps (Clock trees)
      - 463 ps
      - 300 ps for a spine register's clock to output (51 ps), the 280 um from a west partition's inner edge to the east end with two BUFx4 repeaters (220 ps) and the capture register's setup (29 ps). The other 150 ps cover the port slice's select gates, detours and the spine's M2 tracks, on which the same wire takes 40 ps longer.
    * - ``scan_in``, ``scan_out``, ``scan_en``
@@ -668,7 +668,7 @@ SLVT cells must be at most 32% of the standard-cell instances at each level. Tap
 Cell count
 ~~~~~~~~~~
 
-The estimates are 23,000 cells for the partition and 16,000 for the top's own cells. The sizing setting of each level is a ceiling of twice its estimate (46,000 and 32,000), because synthesis settings alone move the count by half, and sign-off's size check allows 1.5 times the setting. The counts below come from the first synthesis of this design, with LVT cells at SS. Its area is an estimate with ideal clocks. The frozen RTL synthesizes to 25,212 partition cells and 35,292 top cells, and the routed top holds 75,044 cells of its own with the tree, the port buffers and about 18,000 hold buffers.
+The estimates are 23,000 cells for the partition and 16,000 for the top's own cells. The sizing setting of each level is a ceiling of twice its estimate (46,000 and 32,000), because synthesis settings alone move the count by half, and sign-off's size check allows 1.5 times the setting. The counts below come from the first synthesis of this design, with LVT cells at SS. Its area is an estimate with ideal clocks. The frozen RTL synthesizes to 25,246 partition cells and 35,527 top cells (runs P9 and T15). What the layout adds to each is given by class at the end of this section.
 
 .. list-table:: Partition ``hbsr_port`` at first synthesis
    :header-rows: 1
@@ -792,6 +792,81 @@ The partition's cell area is 5,764 um² at synthesis, the SRAMs included. It is 
      - 12,671
      - 1,718
 
-The top is 2.2 times its estimate. It is above its setting and within the 48,000 cells that the size check allows. The estimate left out the W FIFOs, the R and B skids, the partition-side response registers and the monitor.
+The top is 2.2 times its estimate. It is above its setting and within the 48,000 cells that the size check allows. The estimate left out the W FIFOs, the R and B skids, the partition-side response registers and the monitor. The planned size of the top's own cells is therefore corrected to 35,500 at synthesis, made up as below (counts from the synthesis of run T15).
 
 Most of the crossbar's registers are storage. Besides the request buffers and W buffers derived under Sizes and margins, the R and B skids take 4 x 288 + 4 x 30 = 1,272, the partition-side ``spn_r`` and ``spn_b`` registers 6 x 137 + 6 x 8 = 870, and the AR and AW output registers 8 x 79 = 632. ASAP7 flops have only a QN output, so an inverter adds about one cell for each flop output in use. The whole design comes to about 186,000 cells at synthesis, the SRAM macros included.
+
+.. list-table:: Top's own cells at synthesis against the estimate
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Unit
+     - Cells
+     - Registers
+   * - crossbar (``u_xbar``)
+     - 25,633
+     - 11,039, of them 4,064 in the W buffers, 1,272 in the R and B skids, 870 partition-side ``spn_r`` and ``spn_b`` registers and 632 AR and AW output registers
+   * - exclusive monitor (``u_excl_mon``)
+     - 6,602
+     - 1,261
+   * - glue and port logic of the top itself
+     - 2,197
+     - 0
+   * - register block (``u_regs``)
+     - 1,085
+     - 375
+   * - reset synchronizers
+     - 10
+     - 4
+   * - total, against the estimate of 16,000
+     - 35,527
+     - 12,679
+
+From synthesis to the routed layout each level grows by the cells that the flow adds, each counted by the step that added it (``make cell-classes-port cell-classes-top CHECK_STAGE=final``, record r10). Fill cells are left out and taps are counted.
+
+.. list-table:: Cells added from synthesis to the layout (runs P9 and T15)
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Class
+     - ``hbsr_port``
+     - ``hydrus_bsr``
+     - whole design
+   * - synthesized and kept
+     - 25,197
+     - 35,374
+     - 186,556
+   * - taps and row ends
+     - 2,212
+     - 6,036
+     - 19,308
+   * - clock tree, delay cells and SRAM clock buffers
+     - 363
+     - 523
+     - 2,701
+   * - port buffers
+     - 933
+     - 4,526
+     - 10,124
+   * - slew, load and wire repair
+     - 2
+     - 10,308
+     - 10,320
+   * - setup repair and copies
+     - 1,620
+     - 7,361
+     - 17,081
+   * - hold repair
+     - 2,034
+     - 5,312
+     - 17,516
+   * - scan output drivers
+     - 1
+     - 3
+     - 9
+   * - placed
+     - 32,362
+     - 69,443
+     - 263,615
+
+The whole design holds 263,615 placed instances against the estimate of 154,000 cells. Of the difference, synthesis gives 33,000 (19,500 at the top and 13,500 in the six partitions), taps 19,300, the repair on global routes of the top's nets into and over the partitions 10,300, and clock trees, port buffers and setup and hold repair 47,400.

@@ -76,4 +76,79 @@ Checks
      - At SS and FF, in both modes, the worst setup and hold slack at every port and of every clock under the standalone constraints agree within 0.05 ps with those under the flow's own constraints.
      - the partition's ``func`` constraints at SS with every ``-reference_pin`` removed
 
-On the layouts of runs P8 and T14 the model check of the partition agrees within 0.41 ps and the constraints check within 0.01 ps at both levels. Two checks fail on the top. The 29 inputs ``apb_pwdata[31:3]``, which no register reads, have pin shapes and labels in the GDS but no drawn metal under them. The top's model gives the outputs that are launched inside the partitions (``s<N>_axi_*``) 10 to 13 ps early at SS and 5 to 6 ps early at FF, both late and early, while the outputs launched by the top's own registers agree within 1 ps. The gap matches the partition model's clock-to-output arc read at an ideal clock edge instead of the 42 ps transition at the partition's clock pin.
+Results
+-------
+
+Run V3 built the views of both levels with ``make views`` from the layouts of runs P9 (partition) and T15 (top) on commit ``e857747``, and ran ``make views-check`` on them. The make ends in an error because the top's model check fails. ``make views-check-selftest`` was not run on these views, and the check compares neither TT nor the ``shift`` models.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 52 18
+
+   * - Check
+     - Level
+     - Figures
+     - Result
+   * - pins
+     - ``hbsr_port``
+     - 937 LEF pins with 993 shapes, 937 labels in the top cell
+     - pass
+   * - pins
+     - ``hydrus_bsr``
+     - 4,643 LEF pins with 4,776 shapes, 4,643 labels in the top cell
+     - pass
+   * - models
+     - ``hbsr_port``
+     - 32 arcs at each corner, largest difference 0.56 ps at SS and 0.32 ps at FF
+     - pass
+   * - models
+     - ``hydrus_bsr``
+     - 24 arcs at each corner, 6 of them beyond 2 ps, largest difference -12.91 ps at SS and -5.94 ps at FF
+     - fail
+   * - constraints
+     - ``hbsr_port``
+     - 1,870 figures in each mode and corner, 1,865 slacks compared in ``func`` and 1,866 in ``shift``, largest difference 0.00 ps
+     - pass
+   * - constraints
+     - ``hydrus_bsr``
+     - 9,282 figures in each mode and corner, 9,154 slacks compared in ``func`` and 9,156 in ``shift``, largest difference 0.00 ps
+     - pass
+
+The pin check passes at both levels. The 29 inputs ``apb_pwdata[31:3]``, which no register reads, now have drawn metal under their pin shapes.
+
+The top's model gives the outputs that are launched inside the partitions (``s<N>_axi_*``) too early, in both their late and their early arrival. The table gives the model's arrival less the netlist's at the three outputs that the check times.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 25 25
+
+   * - Output
+     - Arrival
+     - SS (ps)
+     - FF (ps)
+   * - ``s0_axi_rvalid``
+     - late
+     - -12.78
+     - -5.94
+   * - ``s0_axi_rvalid``
+     - early
+     - -10.10
+     - -5.36
+   * - ``s4_axi_rdata[64]``
+     - late
+     - -12.91
+     - -5.92
+   * - ``s4_axi_rdata[64]``
+     - early
+     - -10.07
+     - -5.43
+   * - ``s1_axi_awready``
+     - late
+     - -12.79
+     - -5.91
+   * - ``s1_axi_awready``
+     - early
+     - -10.23
+     - -5.35
+
+The outputs launched by the top's own registers and every input agree within the 2 ps tolerance at SS, and within 0.6 ps at FF. The failure stays in the check as a listed miss. It had been put down to the partition model's clock-to-output arc being read at an ideal clock edge. A trial that set the measured clock slew at the partitions' clock pins (about 37 ps) before the top's model was written left the misses as they were, so that explanation is not confirmed and the cause is open. The Hydrus-BSR integration manual gives the margin that the chip must keep on these outputs (Known limitations).

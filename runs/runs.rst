@@ -547,3 +547,91 @@ mutant figures come from a working tree that held unfinished bench tests, which 
 simulation fail on one of them; B1 ran both on the landed bench from a clean clone. F2 and W2 are the project's
 flat timing and workload power on P8 and T14, W2 from a clean clone of commit 2fdfb86. C8 is the CI run of commit ca40ef0 from a clean
 checkout with empty HOME and the locked limits beside it.
+   * - L1
+     - 65d06c6
+     - both
+     - rebuild of P8 and T14 on this machine, to GDS
+     - +32.4 / +5.9
+     - 0
+     - +7.1 / +6.2
+     - 0
+     - 0
+     - layouts equal to P8 and T14; hold cells 6,015 and 17,386
+     - r09, r10
+   * - L2
+     - 2ed57d6, one setting each
+     - partition
+     - tree stage, six settings of leaves, slew aim and SRAM clocks
+     -
+     -
+     -
+     -
+     -
+     - 1,145 to 1,852 hold cells at the tree; one failed (setup -42.5)
+     - r09
+   * - L3
+     - 2ed57d6
+     - top
+     - tree and global route, leaves of 32 within 40 um
+     - +4.0
+     - 0
+     - +6.2
+     -
+     -
+     - registers at 471 ps, 14 delay cells
+     - r09
+   * - L4
+     - 2ed57d6, pin moved
+     - top
+     - floorplan to global route, noc_clk on the east edge
+     - +10.0
+     - 0
+     - +6.1
+     -
+     -
+     - registers at 501 ps, not taken
+     - r09
+   * - L5
+     - 2ed57d6, one setting each
+     - partition
+     - tree and global route, buffers, slew aim, skew limit, hold margin
+     -
+     -
+     -
+     -
+     -
+     - none better than L2's taken settings
+     - r09
+   * - L6
+     - 2ed57d6, no skew limit
+     - top
+     - tree and global route
+     - +1.0
+     - 0
+     - +6.3
+     -
+     -
+     - registers at 451 ps, 900 more hold cells, not taken
+     - r09
+   * - B2
+     - bcfe6f6
+     - partition
+     - stream, latency and idle runs in the simulator and in Verilator
+     -
+     -
+     -
+     -
+     -
+     - identical logs and cycle counts in both
+     - r11
+   * - V3
+     - e857747 on P9 and T15
+     - both
+     - integration views and their checks
+     -
+     -
+     -
+     -
+     -
+     - pins pass at both levels; top model 12.9 ps off at SS (listed miss)
+     - doc/views.rst
