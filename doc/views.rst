@@ -79,7 +79,7 @@ Checks
 Results
 -------
 
-Run V3 built the views of both levels with ``make views`` from the layouts of runs P9 (partition) and T15 (top) on commit ``e857747``, and ran ``make views-check`` on them. The make ends in an error because the top's model check fails. ``make views-check-selftest`` was not run on these views, and the check compares neither TT nor the ``shift`` models.
+Run V3 built the views of both levels with ``make views`` from the layouts of runs P9 (partition) and T15 (top) on commit ``e857747``, and ran ``make views-check`` on them. The make ends in an error because the top's model check fails. ``make views-check-selftest`` then fed the four bad inputs to the checks on these views, and each failed as it must. The model check compares neither TT nor the ``shift`` models.
 
 .. list-table::
    :header-rows: 1
