@@ -11,19 +11,19 @@ hbsr_port,bench_partial_start_ns,417
 hbsr_port,bench_read_beats_per_kcycle,1000
 hbsr_port,bench_read_pipeline_cycles,18
 hbsr_port,bench_write_beats_per_kcycle,1000
-hbsr_port,cell_area_um2,5956.88
+hbsr_port,cell_area_um2,5470.75
 hbsr_port,core_area_um2,11869.6
 hbsr_port,die_area_um2,12349.8
 hbsr_port,excepted_endpoints,4
 hbsr_port,exceptions,6
-hbsr_port,hold_slack_ns,0.006867
+hbsr_port,hold_slack_ns,0.006077
 hbsr_port,max_delays_ns,0.3
 hbsr_port,period_ns,0.943
-hbsr_port,power_mw,29.463
-hbsr_port,setup_slack_ns,0.037694
-hbsr_port,synth_cells,25212
+hbsr_port,power_mw,36.6345
+hbsr_port,setup_slack_ns,0.040008
+hbsr_port,synth_cells,25246
 hbsr_port,timed_endpoints,39731
-hbsr_port,wire_length_um,193588
+hbsr_port,wire_length_um,197124
 hydrus_bsr,bench_channel_r_beats_per_kcycle,2804
 hydrus_bsr,bench_channel_w_beats_per_kcycle,2689
 hydrus_bsr,bench_cycles,4593
