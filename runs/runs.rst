@@ -517,36 +517,6 @@ Synthesis runs give cells instead.
      -
      - 15 steps passed, 18 minutes
      - this table
-
-Runs T1 to T6 were made from the working tree on top of the commit named, with the change that the record
-describes and that was committed next. T1 used the 70.2 um spine and 20 um east column, T2 as well, T3 onwards the
-90.18 um spine and 30 um column. T6 and T7 differ in the crossbar's write count (commit a05441f onwards) and the
-register block's reset guard. P2 and T7 are the CI run of commit 1e3f59a from a clean checkout. C2 is the CI run of commit eb334b6 from a clean
-checkout (15 steps passed, 20 minutes); its placement figures are the partition's and the top's. From P3 on, slack
-is from the sign-off command on extracted parasitics with propagated clocks, hold at FF unless marked, and
-overflow is the router's violation count after detailed routing. C3 is the CI run of commit 974d20d with the
-locked limits beside the checkout (15 steps passed, 17 minutes).
-
-P6 and T12 are whole sign-off runs of the layouts built from the frozen RTL (commit d88b72e) and outline (commit
-99eed03) with the flow and configuration of commit f866d7c; T11 is a partial run of the same top layout. F1, W1
-and I1 are the project's own checks on the outputs of P6 and T12. Area in P6 and T12 is the routed standard-cell
-area and its share of the core. C4 is the CI run of commit 5dab969 from a clean checkout with the
-locked limits beside it (15 steps passed, 19 minutes). M1 repeats the function checks of both levels on the bench of
-commit e104b55, which checks the wake edge in every partition; the workload power (W1) was run again on that
-commit and gave the same figures.
-
-P7, T13 and K1 are the steps of make signoff on commit 9421eff, which holds the final bench: both whole runs with
-``--record`` and the project's own checks (scan shift, four-state reset, Vt mix, partitions, flat timing, IR maps,
-workload power) on the same layouts as P6 and T12. Every figure repeats P6, T12, F1, W1 and I1, and the mutant
-counts are those of M1. C5 and C6 are CI runs from clean checkouts (15 steps passed each, 18.5 and 18 minutes).
-
-I2 and I3 ran only the sign-off command's ir check, on the first pass's layouts, I3 with the bump array that the
-floorplan of commit 9e4958b generates, placed on the T13 layout and its old mesh. P8 and T14 are whole runs of the
-layouts rebuilt with the flow of commit 9e4958b; the partition's layout repeats P6. Their bench, coverage and
-mutant figures come from a working tree that held unfinished bench tests, which made T14's bench and gate-level
-simulation fail on one of them; B1 ran both on the landed bench from a clean clone. F2 and W2 are the project's
-flat timing and workload power on P8 and T14, W2 from a clean clone of commit 2fdfb86. C8 is the CI run of commit ca40ef0 from a clean
-checkout with empty HOME and the locked limits beside it.
    * - L1
      - 65d06c6
      - both
@@ -635,3 +605,117 @@ checkout with empty HOME and the locked limits beside it.
      -
      - pins pass at both levels; top model 12.9 ps off at SS (listed miss)
      - doc/views.rst
+   * - C9
+     - e857747
+     - both
+     - CI from a clean checkout
+     -
+     -
+     -
+     -
+     -
+     - 15 steps passed, 22 minutes beside P9's flow
+     - this table
+   * - P9
+     - e857747
+     - partition
+     - make signoff from a clean checkout, whole sign-off, PASS
+     - +40.0
+     - 0
+     - +6.1
+     - 0
+     - 0
+     - 28 checks; drop 0.287%, 36.6 mW, 25,246 cells at synthesis
+     - r09, r10
+   * - T15
+     - e857747
+     - top
+     - make signoff from a clean checkout, whole sign-off, PASS
+     - +22.4
+     - 0
+     - +9.7
+     - 0
+     - 0
+     - 29 checks; drop 1.352%, 243.0 mW
+     - r09, r10, r12
+   * - K3
+     - e857747 on P9 and T15
+     - both
+     - own checks (scan, four-state, Vt, partitions, cell classes)
+     -
+     -
+     -
+     -
+     -
+     - 31 chains, longest +4.4%; hold cells 6.3% and 7.6%
+     - r10
+   * - F3
+     - e857747 on P9 and T15
+     - both
+     - flat timing and clock arrival
+     - +19.9 flat
+     - 0
+     - +6.1 flat
+     - n/a
+     - n/a
+     - top registers at 464.5 ps, partitions' at 473.3 ps (SS)
+     - r09
+   * - I6
+     - e857747 on P9 and T15
+     - both
+     - IR maps and summed drop
+     -
+     -
+     -
+     -
+     -
+     - 1.612% VDD, 1.639% VSS against 2.4%
+     - r12, runs/ir
+   * - W3
+     - e857747 on P9 and T15
+     - both
+     - workload power and reports
+     -
+     -
+     -
+     -
+     -
+     - idle 14.1%, two ports 58.9% of 66.5 mW
+     - runs/power
+
+Runs T1 to T6 were made from the working tree on top of the commit named, with the change that the record
+describes and that was committed next. T1 used the 70.2 um spine and 20 um east column, T2 as well, T3 onwards the
+90.18 um spine and 30 um column. T6 and T7 differ in the crossbar's write count (commit a05441f onwards) and the
+register block's reset guard. P2 and T7 are the CI run of commit 1e3f59a from a clean checkout. C2 is the CI run of commit eb334b6 from a clean
+checkout (15 steps passed, 20 minutes); its placement figures are the partition's and the top's. From P3 on, slack
+is from the sign-off command on extracted parasitics with propagated clocks, hold at FF unless marked, and
+overflow is the router's violation count after detailed routing. C3 is the CI run of commit 974d20d with the
+locked limits beside the checkout (15 steps passed, 17 minutes).
+
+P6 and T12 are whole sign-off runs of the layouts built from the frozen RTL (commit d88b72e) and outline (commit
+99eed03) with the flow and configuration of commit f866d7c; T11 is a partial run of the same top layout. F1, W1
+and I1 are the project's own checks on the outputs of P6 and T12. Area in P6 and T12 is the routed standard-cell
+area and its share of the core. C4 is the CI run of commit 5dab969 from a clean checkout with the
+locked limits beside it (15 steps passed, 19 minutes). M1 repeats the function checks of both levels on the bench of
+commit e104b55, which checks the wake edge in every partition; the workload power (W1) was run again on that
+commit and gave the same figures.
+
+P7, T13 and K1 are the steps of make signoff on commit 9421eff, which holds the final bench: both whole runs with
+``--record`` and the project's own checks (scan shift, four-state reset, Vt mix, partitions, flat timing, IR maps,
+workload power) on the same layouts as P6 and T12. Every figure repeats P6, T12, F1, W1 and I1, and the mutant
+counts are those of M1. C5 and C6 are CI runs from clean checkouts (15 steps passed each, 18.5 and 18 minutes).
+
+I2 and I3 ran only the sign-off command's ir check, on the first pass's layouts, I3 with the bump array that the
+floorplan of commit 9e4958b generates, placed on the T13 layout and its old mesh. P8 and T14 are whole runs of the
+layouts rebuilt with the flow of commit 9e4958b; the partition's layout repeats P6. Their bench, coverage and
+mutant figures come from a working tree that held unfinished bench tests, which made T14's bench and gate-level
+simulation fail on one of them; B1 ran both on the landed bench from a clean clone. F2 and W2 are the project's
+flat timing and workload power on P8 and T14, W2 from a clean clone of commit 2fdfb86. C8 is the CI run of commit ca40ef0 from a clean
+checkout with empty HOME and the locked limits beside it.
+
+L1 rebuilt the flow of commit 65d06c6 on this machine: its layouts equal P8's and T14's, so its figures are the
+"before" of records r09 and r10. L2 to L6 are runs of the tree stage and global route on L1's placements, each with
+one change. B2 ran the partition bench in both simulators. P9 and T15 are one ``make signoff`` on a clean checkout
+of commit e857747, whose own checks K3, flat timing F3, drop maps I6 and workload power W3 ran in the same make.
+V3 built and checked the integration views of the same layouts. C9 is the CI run of that commit from a clean
+checkout with empty HOME, beside the flow of P9.
