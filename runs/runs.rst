@@ -682,6 +682,39 @@ Synthesis runs give cells instead.
      -
      - idle 14.1%, two ports 58.9% of 66.5 mW
      - runs/power
+   * - C10
+     - 158665e
+     - both
+     - CI from a clean checkout
+     -
+     -
+     -
+     -
+     -
+     - 15 steps passed, 23 minutes beside the release run
+     - this table
+   * - R1
+     - f293d03
+     - partition
+     - release run (signoff run --release) from a clean checkout, PASS
+     - +40.0
+     - 0
+     - +6.1
+     - 0
+     - 0
+     - 29 checks, record of P9 included
+     - README
+   * - R2
+     - f293d03
+     - top
+     - release run (signoff run --release) from a clean checkout, PASS
+     - +22.4
+     - 0
+     - +9.7
+     - 0
+     - 0
+     - 30 checks, levels and record included
+     - README
 
 Runs T1 to T6 were made from the working tree on top of the commit named, with the change that the record
 describes and that was committed next. T1 used the 70.2 um spine and 20 um east column, T2 as well, T3 onwards the
@@ -718,4 +751,5 @@ L1 rebuilt the flow of commit 65d06c6 on this machine: its layouts equal P8's an
 one change. B2 ran the partition bench in both simulators. P9 and T15 are one ``make signoff`` on a clean checkout
 of commit e857747, whose own checks K3, flat timing F3, drop maps I6 and workload power W3 ran in the same make.
 V3 built and checked the integration views of the same layouts. C9 is the CI run of that commit from a clean
-checkout with empty HOME, beside the flow of P9.
+checkout with empty HOME, beside the flow of P9, and C10 that of commit 158665e, which adds the records. R1 and R2 are the release runs of both levels on a clean
+checkout of commit f293d03, the release 1.0, which holds the figures that P9 and T15 recorded.
