@@ -715,6 +715,17 @@ Synthesis runs give cells instead.
      - 0
      - 30 checks, levels and record included
      - README
+   * - K4
+     - f293d03 on R1 and R2
+     - both
+     - own checks and signoff-checks on the release checkout
+     -
+     -
+     -
+     -
+     -
+     - all passed; figures equal K3, F3, I6 and W3
+     - README
 
 Runs T1 to T6 were made from the working tree on top of the commit named, with the change that the record
 describes and that was committed next. T1 used the 70.2 um spine and 20 um east column, T2 as well, T3 onwards the
@@ -752,4 +763,4 @@ one change. B2 ran the partition bench in both simulators. P9 and T15 are one ``
 of commit e857747, whose own checks K3, flat timing F3, drop maps I6 and workload power W3 ran in the same make.
 V3 built and checked the integration views of the same layouts. C9 is the CI run of that commit from a clean
 checkout with empty HOME, beside the flow of P9, and C10 that of commit 158665e, which adds the records. R1 and R2 are the release runs of both levels on a clean
-checkout of commit f293d03, the release 1.0, which holds the figures that P9 and T15 recorded.
+checkout of commit f293d03, the release 1.0, which holds the figures that P9 and T15 recorded, and K4 the project's own checks on that checkout.

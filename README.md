@@ -56,8 +56,10 @@ runs/signoff.csv, the reports and the records. Its layouts are those of P9 and T
 From a clean checkout of it, with the locked limits beside it, `signoff run --release` passed for both
 levels: the partition in run R1 (SIGNOFF PASS, 29 checks, the record of P9's figures among them) and the top in run
 R2 (SIGNOFF PASS, 30 checks, the partition's level and the record among them). R1 started while that checkout stood
-at `96b7167`, which differs from `f293d03` only in the top's rows of runs/signoff.csv and the records. The tag
-`v1.0` marks the release commit, and later changes start from it.
+at `96b7167`, which differs from `f293d03` only in the top's rows of runs/signoff.csv and the records. On the same checkout every project
+check passed (run K4: scan shift through all 35 chains, four-state reset, Vt mix, partitions and channels, cell
+classes, flat timing, drop sum and workload power). The tag `v1.0` marks the release commit, and later changes
+start from it.
 
 ## Status
 
