@@ -726,6 +726,17 @@ Synthesis runs give cells instead.
      -
      - all passed; figures equal K3, F3, I6 and W3
      - README
+   * - C11
+     - 9666eae
+     - both
+     - CI from a clean checkout
+     -
+     -
+     -
+     -
+     -
+     - 15 steps passed, 18 minutes
+     - this table
 
 Runs T1 to T6 were made from the working tree on top of the commit named, with the change that the record
 describes and that was committed next. T1 used the 70.2 um spine and 20 um east column, T2 as well, T3 onwards the

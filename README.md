@@ -46,8 +46,9 @@ partition (run P9, 28 checks) and the top (run T15, 29 checks), and every projec
 | Hold cells (own aim) | under 5% of placed cells | 6.3% partition, 7.6% top (16.3% and 21.2% before) | missed | K3, record r10 |
 
 The power reports of the three workloads are in runs/power/ (power_summary.rst), the drop maps of both levels and
-rails in runs/ir/, and the run records in runs/ (runs.rst has the table of every run). CI run C9 of commit
-`e857747` passed 15 steps, 0 failed, from a clean checkout with an empty HOME.
+rails in runs/ir/, and the run records in runs/ (runs.rst has the table of every run). CI runs C9 of commit
+`e857747` and C11 of commit `9666eae` passed 15 steps, 0 failed, from clean checkouts with an empty HOME (C11 in
+18 minutes); later commits change only documents and records.
 
 ## Release 1.0
 
