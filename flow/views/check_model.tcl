@@ -5,10 +5,11 @@
 set out $::env(OUT_DIR)
 set level $::env(LEVEL)
 set corner $::env(CORNER)
+set mode $::env(MODE)
 set tolerance $::env(CHECK_TOLERANCE)
 
 proc miss {message} {
-  puts "MISS model check $::level $::corner: $message"
+  puts "MISS model check $::level $::mode $::corner: $message"
   exit 1
 }
 
@@ -33,38 +34,52 @@ close $channel
 read_liberty $::env(MODEL)
 read_verilog $wrapper
 link_design ${level}_wrapper
-puts "model $level $corner: [file tail $::env(MODEL)] in a wrapper of [llength $ports] ports"
+puts "model $level $mode $corner: [file tail $::env(MODEL)] in a wrapper of [llength $ports] ports"
 
-# Ideal edges at the ports. The model's checks hold the level's own derates,
-# and its delay arcs are derated by the level above like its own cells, as the
-# top's constraints do.
+# Ideal edges at the ports, and each output's load as in the netlist's run. The
+# model's checks hold the level's own derates, and its delay arcs are derated
+# by the level above like its own cells, as the top's constraints do.
 set clock_port [get_ports $::env(CHECK_CLOCK)]
 create_clock -name model_clock -period 1000 $clock_port
 set_propagated_clock [all_clocks]
 set data_inputs [lsearch -all -inline -not [all_inputs] $clock_port]
 set_input_delay 0 -clock model_clock $data_inputs
 set_output_delay 0 -clock model_clock [all_outputs]
-set_load 5 [all_outputs]
-set_case_analysis 0 [get_ports {scan_en test_mode}]
+set_case_analysis [expr {$mode eq "shift" ? 1 : 0}] [get_ports {scan_en test_mode}]
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
 
-set channel [open $out/netlist_${level}_$corner.txt]
-set rows [split [string trim [read $channel]] \n]
+set figures $out/netlist_${level}_${mode}_$corner.txt
+if {[info exists ::env(FIGURES)]} {
+  set figures $::env(FIGURES)
+}
+set channel [open $figures]
+set rows {}
+foreach row [split [string trim [read $channel]] \n] {
+  if {[llength $row] != 3} {
+    miss "unparsed line of [file tail $figures]: $row"
+  }
+  if {[lindex $row 1] eq "load"} {
+    set_load [lindex $row 2] [get_ports [lindex $row 0]]
+    set loaded([lindex $row 0]) 1
+  } else {
+    lappend rows $row
+  }
+}
 close $channel
 if {![llength $rows]} {
   miss "no figures of the netlist"
 }
-set report [open $out/model_${level}_$corner.rpt w]
+set report [open $out/model_${level}_${mode}_$corner.rpt w]
 puts $report [format "%-24s %-6s %10s %10s %8s" pin arc netlist model diff]
 set worst 0.0
 set faults {}
 foreach row $rows {
-  if {[llength $row] != 3} {
-    miss "unparsed line of netlist_${level}_$corner.txt: $row"
-  }
   lassign $row name arc expected
   set port [get_ports $name]
+  if {$arc in {late early} && ![info exists loaded($name)]} {
+    miss "no load of output $name in the netlist's figures"
+  }
   switch $arc {
     setup {
       set path [lindex [find_timing_paths -from $port -path_delay max -sort_by_slack] 0]
@@ -98,10 +113,10 @@ foreach row $rows {
 }
 close $report
 foreach fault $faults {
-  puts "MISS model check $level $corner: $fault, beyond $tolerance ps"
+  puts "MISS model check $level $mode $corner: $fault, beyond $tolerance ps"
 }
-puts [format "model check %s %s: %d arcs, largest difference %.2f ps (tolerance %s ps), see %s" \
-  $level $corner [llength $rows] $worst $tolerance $out/model_${level}_$corner.rpt]
+puts [format "model check %s %s %s: %d arcs, largest difference %.2f ps (tolerance %s ps), see %s" \
+  $level $mode $corner [llength $rows] $worst $tolerance $out/model_${level}_${mode}_$corner.rpt]
 if {[llength $faults]} {
   exit 1
 }

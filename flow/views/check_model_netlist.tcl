@@ -1,20 +1,25 @@
 # Timing of the level's routed netlist and SPEF at its pins, flat for the
-# partition and with the partition's models at the top, in the terms of a
-# timing model's arcs: setup and hold of each input against the clock pin, and
-# the late and early arrival at each output. Each is taken from the worst path
-# at the pin, with the clock uncertainty set to 0 since a model leaves it to
-# the level above.
+# partition and with the partition's models of the same mode at the top, in the
+# terms of a timing model's arcs: setup and hold of each input against the clock
+# pin, and the late and early arrival at each output. Each is taken from the
+# worst path at the pin, with the clock uncertainty set to 0 since a model
+# leaves it to the level above. Each output's load is written with its figures,
+# so that the model is timed into the same load.
 
 set flow $::env(FLOW_DIR)
 set out $::env(OUT_DIR)
 set level $::env(LEVEL)
 set corner $::env(CORNER)
+set mode $::env(MODE)
 source $flow/$level/settings.tcl
+if {$mode eq "shift"} {
+  set macro_libs [lmap lib $macro_libs { string map {hbsr_port_CORNER hbsr_port_shift_CORNER} $lib }]
+}
 source $flow/common/platform.tcl
 source $flow/common/checks.tcl
 
 proc miss {message} {
-  puts "MISS model check $::level $::corner: $message"
+  puts "MISS model check $::level $::mode $::corner: $message"
   exit 1
 }
 
@@ -23,14 +28,14 @@ if {![link_design -no_black_boxes $level]} {
   miss "link incomplete"
 }
 read_spef $::env(VIEWS)/${level}_$corner.spef
-set ::sdc_mode func
+set ::sdc_mode $mode
 set ::sdc_no_drivers 1
 set ::clock_tree_built 1
 read_sdc_strict $::env(SDC)
 set_clock_uncertainty 0 [all_clocks]
 
 set period [get_property [get_clocks $::env(CHECK_CLOCK)] period]
-set channel [open $out/netlist_${level}_$corner.txt w]
+set channel [open $out/netlist_${level}_${mode}_$corner.txt w]
 foreach name $::env(CHECK_PINS) {
   set port [get_ports $name]
   if {[get_property $port direction] eq "input"} {
@@ -50,6 +55,8 @@ foreach name $::env(CHECK_PINS) {
       puts $channel [format "%s %s %.2f" $name $arc $value]
     }
   } else {
+    set load [expr {[sta::port_ext_pin_cap $port max] + [sta::port_ext_wire_cap $port max]}]
+    puts $channel [format "%s load %.3f" $name [sta::capacitance_sta_ui $load]]
     foreach side {max min} arc {late early} {
       set path [lindex [find_timing_paths -to $port -path_delay $side -sort_by_slack] 0]
       if {$path eq ""} {
@@ -60,4 +67,4 @@ foreach name $::env(CHECK_PINS) {
   }
 }
 close $channel
-puts "netlist $level $corner: [llength $::env(CHECK_PINS)] pins of $level timed"
+puts "netlist $level $mode $corner: [llength $::env(CHECK_PINS)] pins of $level timed"
