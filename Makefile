@@ -9,6 +9,7 @@ include scripts/checks.mk
 include scripts/timing.mk
 include scripts/ir.mk
 include scripts/power.mk
+include scripts/drc.mk
 include flow/views.mk
 
 SLOW_LIBS = $(addprefix $(FLOW_HOME)/platforms/asap7/lib/NLDM/, \
