@@ -50,8 +50,10 @@ set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
 
 set figures $out/netlist_${level}_${mode}_$corner.txt
+set report_file $out/model_${level}_${mode}_$corner.rpt
 if {[info exists ::env(FIGURES)]} {
   set figures $::env(FIGURES)
+  set report_file [file rootname $figures].rpt
 }
 set channel [open $figures]
 set rows {}
@@ -70,7 +72,7 @@ close $channel
 if {![llength $rows]} {
   miss "no figures of the netlist"
 }
-set report [open $out/model_${level}_${mode}_$corner.rpt w]
+set report [open $report_file w]
 puts $report [format "%-24s %-6s %10s %10s %8s" pin arc netlist model diff]
 set worst 0.0
 set faults {}
@@ -116,7 +118,7 @@ foreach fault $faults {
   puts "MISS model check $level $mode $corner: $fault, beyond $tolerance ps"
 }
 puts [format "model check %s %s %s: %d arcs, largest difference %.2f ps (tolerance %s ps), see %s" \
-  $level $mode $corner [llength $rows] $worst $tolerance $out/model_${level}_${mode}_$corner.rpt]
+  $level $mode $corner [llength $rows] $worst $tolerance $report_file]
 if {[llength $faults]} {
   exit 1
 }
