@@ -36,15 +36,21 @@ $(VIEWS_DIR)/$(1)/$(1).lef: $(BUILD)/$(1)/final.odb flow/views/abstract.tcl $(2)
 $(VIEWS_DIR)/$(1)/$(1).v $(VIEWS_DIR)/$(1)/$(1)_physical.v &: $(BUILD)/$(1)/final.odb flow/views/netlist.tcl $(2)
 	$$(call view_session,$(1),flow/views/netlist.tcl,constraints/$(1).sdc,netlist)
 
-$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(1)/$(1)_$(corner).spef) &: $(BUILD)/$(1)/final.odb flow/views/parasitics.tcl $(2)
-	$$(call view_session,$(1),flow/views/parasitics.tcl,constraints/$(1).sdc,parasitics)
+# The parasitics are the sign-off run's, which flat timing reads too. That extraction counts the via
+# resistances, which the flow's own leaves at the technology's values, and it came out 1 to 6 ps slower on the
+# partitions' outputs at the top. A SPEF older than the database belongs to an earlier layout.
+$(VIEWS_DIR)/$(1)/$(1)_%.spef: $(BUILD)/$(1)/final.odb $(BUILD)/signoff/$(1)/parasitics/%.spef
+	@mkdir -p $$(@D)
+	@test $(BUILD)/signoff/$(1)/parasitics/$$*.spef -nt $$< || \
+	  { echo "$(BUILD)/signoff/$(1)/parasitics/$$*.spef is older than $$<: run make signoff first"; exit 1; }
+	cp $(BUILD)/signoff/$(1)/parasitics/$$*.spef $$@
 endef
 
 # one model and one set of constraints a session, for one mode at one corner
 # $(call mode_of_level,LEVEL,MODE,CORNER,VIEWS OF THE LEVEL BELOW)
 define mode_of_level
-$(call model_name,$(1),$(2),$(3)): $(BUILD)/$(1)/final.odb $(VIEWS_DIR)/$(1)/$(1)_$(3).spef constraints/$(1).sdc \
-    flow/views/liberty.tcl $(4)
+$(call model_name,$(1),$(2),$(3)): $(VIEWS_DIR)/$(1)/$(1).v $(VIEWS_DIR)/$(1)/$(1)_$(3).spef constraints/$(1).sdc \
+    flow/views/liberty.tcl flow/views/flat.tcl $(if $(4),$(PARTITION_FLAT_$(3)))
 	$$(call view_session,$(1),flow/views/liberty.tcl,constraints/$(1).sdc,liberty_$(2)_$(3),MODE=$(2) CORNER=$(3))
 
 $(VIEWS_DIR)/$(1)/$(1)_$(2)_$(3).sdc: $(BUILD)/$(1)/final.odb $(VIEWS_DIR)/$(1)/$(1)_$(3).spef constraints/$(1).sdc \
@@ -52,9 +58,12 @@ $(VIEWS_DIR)/$(1)/$(1)_$(2)_$(3).sdc: $(BUILD)/$(1)/final.odb $(VIEWS_DIR)/$(1)/
 	$$(call view_session,$(1),flow/views/sdc.tcl,constraints/$(1)_$(2).sdc,sdc_$(2)_$(3),MODE=$(2) CORNER=$(3))
 endef
 
-# the top is read against the partition's own views, and each mode against the partition's model of that mode
+# The top is read against the partition's own views, and each mode against the partition's model of that mode.
+# Its models are written with the partitions flat.
 PARTITION_VIEWS = $(VIEWS_DIR)/hbsr_port/hbsr_port.lef \
   $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(call model_name,hbsr_port,$(mode),$(corner))))
+$(foreach corner,$(VIEW_CORNERS),\
+  $(eval PARTITION_FLAT_$(corner) = $(VIEWS_DIR)/hbsr_port/hbsr_port.v $(VIEWS_DIR)/hbsr_port/hbsr_port_$(corner).spef))
 
 $(eval $(call views_of_level,hbsr_port,))
 $(eval $(call views_of_level,hydrus_bsr,$(PARTITION_VIEWS)))

@@ -1,10 +1,10 @@
-# Timing of the level's routed netlist and SPEF at its pins, flat for the
-# partition and with the partition's models of the same mode at the top, in the
-# terms of a timing model's arcs: setup and hold of each input against the clock
-# pin, and the late and early arrival at each output. Each is taken from the
-# worst path at the pin, with the clock uncertainty set to 0 since a model
-# leaves it to the level above. Each output's load is written with its figures,
-# so that the model is timed into the same load.
+# Flat timing of the level's routed netlist and sign-off parasitics at its pins,
+# with the partitions' netlists and parasitics at the top, in the terms of a
+# timing model's arcs: setup and hold of each input against the clock pin, and
+# the late and early arrival at each output. Each is taken from the worst path
+# at the pin, with the clock uncertainty set to 0 since a model leaves it to the
+# level above. Each output's load is written with its figures, so that the
+# model is timed into the same load.
 
 set flow $::env(FLOW_DIR)
 set out $::env(OUT_DIR)
@@ -12,22 +12,19 @@ set level $::env(LEVEL)
 set corner $::env(CORNER)
 set mode $::env(MODE)
 source $flow/$level/settings.tcl
-if {$mode eq "shift"} {
-  set macro_libs [lmap lib $macro_libs { string map {hbsr_port_CORNER hbsr_port_shift_CORNER} $lib }]
-}
-source $flow/common/platform.tcl
 source $flow/common/checks.tcl
+source $flow/views/flat.tcl
 
 proc miss {message} {
   puts "MISS model check $::level $::mode $::corner: $message"
   exit 1
 }
 
-read_verilog $::env(VIEWS)/$level.v
-if {![link_design -no_black_boxes $level]} {
-  miss "link incomplete"
+set partition_views [expr {$level eq "hbsr_port" ? "" : $::env(PARTITION_DIR)}]
+if {[catch {read_flat_level $level $corner $::env(VIEWS) $partition_views} message]} {
+  miss $message
 }
-read_spef $::env(VIEWS)/${level}_$corner.spef
+
 set ::sdc_mode $mode
 set ::sdc_no_drivers 1
 set ::clock_tree_built 1

@@ -7,16 +7,12 @@ set level $::env(LEVEL)
 set mode $::env(MODE)
 set corner $::env(CORNER)
 source $flow/$level/settings.tcl
-
-# the partition's own shift model carries its scan and reset arcs into the top's
-if {$mode eq "shift"} {
-  set macro_libs [lmap lib $macro_libs { string map {hbsr_port_CORNER hbsr_port_shift_CORNER} $lib }]
-}
-source $flow/common/platform.tcl
 source $flow/common/checks.tcl
+source $flow/views/flat.tcl
 
-read_db $::env(LAYOUT_DIR)/final.odb
-read_spef $out/${level}_$corner.spef
+# the partitions flat, with their netlists and sign-off parasitics
+set partition_views [expr {$level eq "hbsr_port" ? "" : $::env(PARTITION_DIR)}]
+set partitions [read_flat_level $level $corner $out $partition_views]
 
 # The model is written without set_driving_cell, since the driver's delay
 # can be counted into every arc, the clock pin's included.
@@ -36,7 +32,7 @@ write_timing_model -library_name $name -cell_name $level $out/$name.lib
 # mean arrival of each clock at its registers, which the level above balances to
 set channel [open $out/$name.clocks w]
 foreach clock [all_clocks] {
-  set mean [clock_mean_arrival [get_name $clock]]
+  set mean [level_mean_arrival [get_name $clock] $partitions]
   puts $channel [format "%s %.1f" [get_name $clock] $mean]
   puts [format "figures: %s mean clock arrival %.1f ps at %s in %s" [get_name $clock] $mean $corner $mode]
 }
