@@ -612,6 +612,8 @@ A CTRL write is applied at a drain point so that one address never maps to two c
 3. When every port is idle, the new granule is applied to all ports in one cycle.
 4. Acceptance resumes and BUSY clears.
 
+A partition registers ``s_axi_awready`` and ``s_axi_arready`` from the ``cfg_`` input register that captures ``cfg_drain``, so both fall at the second ``noc_clk`` edge after ``cfg_drain`` rises at the partition and, unless another condition of Acceptance holds them low, rise at the second edge after it falls.
+
 Every burst is split wholly under one granule. Bursts accepted before the drain use the old granule and bursts accepted after it the new one. A drain lasts as long as the initiators take to complete their accepted bursts, so an initiator that holds ``rready`` or ``bready`` low delays it. Reservations are kept across a change, and sleeping partitions wake on the change of ``cfg_``.
 
 Reset behaviour

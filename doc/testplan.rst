@@ -26,7 +26,7 @@ Runs
      - every port streams reads and writes over all four channels (full load for power), W rate over the channels
    * - ``+test=throughput +seed=1``
      - one port with four-beat bursts against a 96-cycle channel, then lone reads and single-beat bursts over four
-       channels
+       channels, then pieces held at all four channel ports
    * - ``+test=partial +seed=1``
      - ports 0 and 3 stream, four ports idle (partial load for power)
    * - ``+test=idle +seed=1``
@@ -46,7 +46,8 @@ Runs
    * - ``+test=ordering +seed=7``
      - same-ID pairs that overlap, reads around another port's write, full trackers
    * - ``+test=handshake_resets +seed=8``
-     - resets in each cycle of a CTRL transfer between pclk and noc_clk
+     - resets in each cycle of a CTRL transfer between pclk and noc_clk, then in each cycle of a status snapshot
+       round, each after an aligning ``presetn``
 
 Cases
 -----
@@ -123,8 +124,8 @@ Checks are named by the bench task or the model function that reports them. The 
      - ``check_drain_end_wake``
    * - pieces waiting on all four channels for their credits leave in round-robin order after the channel last sent,
        on AR and AW
-     - idle of the partition bench ``hbsr_port_tb``
-     - ``check_issue_order``
+     - throughput, and idle of the partition bench ``hbsr_port_tb``
+     - ``check_issue_order`` of each bench, at the channel ports in ``hbsr_tb``
    * - ready outputs low and valid outputs low while the noc_clk logic is in reset
      - resets, handshake_resets
      - ``check_reset_outputs``
@@ -155,12 +156,27 @@ Checks are named by the bench task or the model function that reports them. The 
    * - ``noc_rst_n`` in each cycle from the acceptance of a burst that crosses 4 KB to its response
      - resets
      - ``reset_after_error`` (ERR_COUNT settles at 0)
+   * - ``noc_rst_n`` starting in each noc_clk cycle of a status snapshot round
+     - handshake_resets
+     - ``first_apb_after_noc_reset``, BUSY seen 1 and a CTRL write refused, ``check_counters_after_noc_reset``,
+       ``settle_noc_reset``, ``check_counters`` 64 pclk cycles after the reset, ``probe_granule``
+   * - ``presetn`` starting in each pclk cycle of a status snapshot round
+     - handshake_resets
+     - ``apb_read_first`` (CTRL live value), STATUS reserved bits, ``wait_not_busy``, ``check_counters`` with the age
+       limit from the first read, model on the read in the first cycle
    * - resets from a random start state
      - all, gate level
      - the sign-off command runs each run on the netlists from three random starts and all ones
 
 Every reset in the runs is at its minimum length (16 noc_clk cycles, 4 pclk cycles, Hydrus-BSR specification,
 Resets), asserted and released between clock edges.
+
+The bench cannot see a snapshot round, so the second part of the handshake_resets run places its resets by
+construction. ``presetn`` restarts the status handshake from its reset state, and a round then takes a fixed number of
+pclk cycles (6 in the RTL), so after each aligning ``presetn`` the rounds stand at the same pclk edges. Each reset
+under test starts at an offset counted from a fixed pclk edge after the aligning one, at every noc_clk offset over 16
+pclk cycles (170 offsets) or every pclk offset over 16 (17 offsets). The span holds more than two rounds, so every
+cycle of a round is met even where a round's noc_clk cycles shift by one against pclk.
 
 Not covered
 -----------
@@ -176,9 +192,6 @@ Not covered
        nothing from it (``check_drain_end_wake``), and the idle run's power shows only the sum over its window.
    * - issue queue ``busy`` while a credit is out
      - No port shows it, because the write tracker stays busy until the piece's B, long after the credit returns.
-   * - ``noc_rst_n`` in each cycle of a status snapshot transfer
-     - The snapshot rounds run throughout the CTRL sweep of the handshake_resets run, but the bench cannot align a
-       reset with a round it cannot see.
    * - RTL from a random start state
      - No run sets the start state. The gate-level runs of the sign-off command cover it.
    * - scan shift and ``test_mode``
