@@ -100,6 +100,7 @@ def main():
 
     never = sorted(set(range(total)) - union)
     with open(args.out, "w") as table:
+        table.write("# written by scripts/drc_windows.py (make drc-windows)\n")
         table.write(f"# die {width:.3f} x {height:.3f} um, {columns} x {rows} windows, numbered by row from the south-west\n")
         table.write("# run drawn new union windows\n")
         table.write("\n".join(lines) + "\n")
