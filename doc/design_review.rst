@@ -1,7 +1,7 @@
 Design review
 =============
 
-The architecture was reviewed against the requirements before design work, by working concrete cases through it. Rows R1 to R11 come from the first review and S1 to S4 from a second one. Rows C1, C2, C3 and C5 are the findings of the review of the first signed-off layouts, V1 to V12 come from a third review, of the clock trees and the power grid that answer them, held before the layouts were rebuilt, and V13 to V20 from a review of the top's clock trunk before its whole runs. Each row gives the case that fails, its severity, the fix that was made in the architecture or the reason for none, and the test or run that covers it. Bench runs are named as in the testbench, ``make model`` runs the protocol models, and flow checks are named by their make targets.
+The architecture was reviewed against the requirements before design work, by working concrete cases through it. Rows R1 to R11 come from the first review and S1 to S4 from a second one. Rows C1, C2, C3 and C5 are the findings of the review of the first signed-off layouts, V1 to V12 come from a third review, of the clock trees and the power grid that answer them, held before the layouts were rebuilt, V13 to V20 from a review of the top's clock trunk before its whole runs, and V21 to V25 from the work on release 1.1 (the views, the resets of the status snapshot, the issue order at the top's bench and the DRC windows). Each row gives the case that fails, its severity, the fix that was made in the architecture or the reason for none, and the test or run that covers it. Bench runs are named as in the testbench, ``make model`` runs the protocol models, and flow checks are named by their make targets.
 
 .. list-table::
    :header-rows: 1
@@ -207,3 +207,28 @@ The architecture was reviewed against the requirements before design work, by wo
      - medium
      - Sign-off's clock check measured it within the limit on the same tree (T16, T17), and an aim of 58 ps cost 384 tree cells and 2,200 hold cells, so the aim stays at 65 ps.
      - T16 and T17 (clocks)
+   * - V21
+     - The top's timing model gave the outputs launched inside the partitions 13 to 39 ps early against its check. The check had timed the model into 5 fF at every output against the constraints' 10 fF at the initiator ports. Held to flat timing with the sign-off parasitics, the model was still up to 4.9 ps early at FF, because the views came from the flow's own extraction and read the partition through its model.
+     - high
+     - The check takes each output's load from the reference run. The views carry the sign-off run's parasitics, and every model is written and checked with the level flat, in both modes and at pins of every partition column.
+     - V6 and V7 (``views-check``), record r15
+   * - V22
+     - No run started a reset in each cycle of a status snapshot round, which the requirements ask for every transfer between the clocks, because the bench cannot see a round.
+     - medium
+     - An aligning ``presetn`` restarts the handshake, so the rounds fall on the same pclk edges. The handshake_resets run then starts ``noc_rst_n`` in each noc_clk cycle and ``presetn`` in each pclk cycle over 16 pclk cycles and checks the status registers after each.
+     - handshake_resets run in P12 and T18 (bench, gate level, mutants), doc/testplan.rst
+   * - V23
+     - Mutant 102 (the AW queue's round robin reversed) was caught only by the partition's own bench, which does not count at a release.
+     - medium
+     - The throughput run holds AW and AR ready low at all four channel ports, releases them together and checks the issue order at the channel ports.
+     - throughput run in P12 (mutants)
+   * - V24
+     - The top bench's drain checks relied on ``s_axi_arready`` following the ``cfg_drain`` input register, which no document stated.
+     - low
+     - The interface document states it (Granule change).
+     - idle and granule runs
+   * - V25
+     - The sign-off DRC ran on 36 of the partition's 130 windows and 266 of the top's 1,330, and the README gave the router's count alone.
+     - medium
+     - Further draws with other seeds until every window of the partition was drawn, and of the top as far as time allowed, with a table of the windows that each draw checked.
+     - D1 and D2, record r16, runs/drc/

@@ -1,7 +1,7 @@
 Hydrus-BSR integration
 ======================
 
-Hydrus-BSR is delivered as the hard block ``hydrus_bsr``, 340.362 x 376.380 um in ASAP7, which holds six copies of the hardened partition ``hbsr_port``. Its function, ports and registers are given in the Hydrus-BSR specification and the Hydrus-BSR interface document. This manual gives what the chip needs to place, clock, reset, supply and test the block. Measured figures come from run V5, the views that ``make views`` built from the layouts of runs P11 (partition) and T17 (top), unless another run is named, and they change with each layout.
+Hydrus-BSR is delivered as the hard block ``hydrus_bsr``, 340.362 x 376.380 um in ASAP7, which holds six copies of the hardened partition ``hbsr_port``. Its function, ports and registers are given in the Hydrus-BSR specification and the Hydrus-BSR interface document. This manual gives what the chip needs to place, clock, reset, supply and test the block. Measured figures come from run V7, the views that ``make views`` built for release 1.1 from the layouts of runs P12 (partition) and T18 (top) and their sign-off parasitics, unless another run is named, and they change with each layout.
 
 
 Views and corners
@@ -68,34 +68,34 @@ Every port budget counts from the mean clock arrival at the block's registers, n
      - Latest register (ps)
    * - ``noc_clk``
      - SS
-     - 375.9
-     - 162.5
-     - 412.8
+     - 379.0
+     - 166.9
+     - 419.8
    * - ``noc_clk``
      - TT
-     - 288.2
-     - 128.9
-     - 316.5
+     - 291.4
+     - 133.4
+     - 323.8
    * - ``noc_clk``
      - FF
-     - 238.5
-     - 109.4
-     - 262.2
+     - 241.9
+     - 113.8
+     - 269.0
    * - ``pclk``
      - SS
-     - 52.7
-     - 50.2
-     - 55.3
+     - 52.4
+     - 49.9
+     - 54.9
    * - ``pclk``
      - TT
-     - 40.0
-     - 38.1
-     - 41.9
+     - 39.8
+     - 37.8
+     - 41.6
    * - ``pclk``
      - FF
-     - 32.7
-     - 31.1
-     - 34.3
+     - 32.6
+     - 30.9
+     - 34.1
 
 The mean counts the top's own registers. The earliest and latest registers of ``noc_clk`` include the partitions' registers, whose own mean lies 231.6, 171.7 and 138.3 ps behind the partition's clock pin at SS, TT and FF. The block's sign-off drives each clock pin with a BUFx4 of the kit. On the layout of run T13 that moved the mean about 22 ps later at SS (453.8 ps against 431.5 ps from an ideal edge), and the shift has not been measured on later layouts.
 
@@ -314,8 +314,8 @@ Known limitations
 -----------------
 
 * The kit's SRAM (``fakeregfile_128x64``) has a typical model only, which the block uses at every corner with twice the on-chip variation of the cells. Every timing figure through the 30 SRAMs is therefore an estimate, among them the partition's internal setup and hold at SS and FF and the minimum period in the models. The drop figures and the power budgets take each SRAM at 1.5 mW at full rate, also an estimate.
-* The top's timing model gives the outputs that are launched inside the partitions (``s<N>_axi_*``) early against timing of the top's netlist (``make views-check``, run V5), by 13.0 to 39.2 ps in their late arrival and 10.1 to 28.0 ps in their early arrival at SS, and by 5.9 to 17.7 ps at FF; the largest is ``s4_axi_rdata[64]``. Setup at the chip on those outputs needs 40 ps of margin at SS; for hold the model is the pessimistic side. The cause is not known. Outputs launched by the top's own registers agree within the check's 2 ps.
+* The timing models are written from the sign-off parasitics with the level flat, and ``make views-check`` holds them to flat timing of both levels within 2 ps at 25 pins of the partition and 35 of the top, in both modes at SS and FF (run V7, largest difference 1.02 ps). Other pins and TT are not compared.
 * The timing models leave out path exceptions that have ``-to`` or ``-through``. The clock-to-clock bounds lie inside the block, but in ``shift`` the model of the top has a setup and hold arc from ``presetn`` to ``noc_clk`` that the constraints do not ask for. ``presetn`` is asynchronous to ``noc_clk`` there.
-* The three SPEF files of a level hold one extraction, since the kit has one set of extraction rules.
+* The three SPEF files of a level hold the sign-off run's one extraction, since the kit has one set of extraction rules.
 * The timing models hold no power or noise data.
 * The physical netlist has not been through LVS, and the top's abstract has not been placed in a design above it.

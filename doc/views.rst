@@ -1,7 +1,7 @@
 Hydrus-BSR views
 ================
 
-The views of both levels, the partition ``hbsr_port`` and the top ``hydrus_bsr``, are built from their final layouts by ``make views`` into ``build/views/<level>/`` (``$(BUILD)`` in place of ``build``). They are build products and are not committed. Each level's views are also built alone by ``make views-hbsr_port`` and ``make views-hydrus_bsr``, and the top's are read against the partition's own. The corners are SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C) of the kit's LVT cells. The Hydrus-BSR integration manual describes how the block is used with them.
+The views of both levels, the partition ``hbsr_port`` and the top ``hydrus_bsr``, are built from their final layouts and the sign-off runs' parasitics by ``make views`` into ``build/views/<level>/`` (``$(BUILD)`` in place of ``build``), so ``make signoff`` must have run on the same layouts. They are build products and are not committed. Each level's views are also built alone by ``make views-hbsr_port`` and ``make views-hydrus_bsr``, and the top's are read against the partition's own. The corners are SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C) of the kit's LVT cells. The Hydrus-BSR integration manual describes how the block is used with them.
 
 .. list-table::
    :header-rows: 1
@@ -29,8 +29,8 @@ The views of both levels, the partition ``hbsr_port`` and the top ``hydrus_bsr``
      - ``<level>_<corner>.lib`` (``func``) and ``<level>_shift_<corner>.lib``, each with the mean arrival of every clock beside it (``.clocks``)
      - SS, TT, FF
      - ``func``, ``shift``
-     - setup and hold of inputs and the late and early arrival at outputs, at SS and FF, against timing of the routed netlist and SPEF at 16 partition and 12 top pins (``views-check``)
-     - TT and the ``shift`` models are not compared. The models hold no power or noise data.
+     - setup and hold of inputs and the late and early arrival at outputs, at SS and FF in both modes, against flat timing of the routed netlists and SPEF at 16 and 9 partition pins and 21 and 14 top pins (``views-check``)
+     - TT is not compared. The models hold no power or noise data.
    * - netlists
      - ``<level>.v`` without fill, decap and tap cells, ``<level>_physical.v`` with them and with the supply connections
      -
@@ -38,7 +38,7 @@ The views of both levels, the partition ``hbsr_port`` and the top ``hydrus_bsr``
      - ``<level>.v`` is read and linked by every timing check of ``views-check``
      - ``<level>_physical.v`` is read by no check and has not been through LVS
    * - parasitics
-     - ``<level>_<corner>.spef``
+     - ``<level>_<corner>.spef``, a copy of the sign-off run's extraction
      - SS, TT, FF
      -
      - read by the timing checks at SS and FF
@@ -50,7 +50,7 @@ The views of both levels, the partition ``hbsr_port`` and the top ``hydrus_bsr``
      - slack of every port and every clock at SS and FF equals that of the flow's own constraints on the same netlist and SPEF (``views-check``)
      - TT is not compared
 
-Each timing model is written in a session of its own with one corner loaded, from the level's constraints without ``set_driving_cell``, so that no driver's delay is counted into the arcs. The ``shift`` models differ from the ``func`` models at the reset pins only. In ``func`` ``noc_rst_n`` (and at the top ``presetn``) reaches only the first synchronizer stages and has a setup arc alone, while in ``shift`` the synchronizers are bypassed and the pins carry setup and hold arcs to every register. The top's ``shift`` models are written against the partition's ``shift`` models. The kit has one set of extraction rules, so the three SPEF files of a level hold the same parasitics.
+Each timing model is written in a session of its own with one corner loaded, from the level's constraints without ``set_driving_cell``, so that no driver's delay is counted into the arcs. The level is read flat, as flat timing reads it: the top's model is written from both netlists with each partition's parasitics in its place, not from the partition's model. The mean clock arrival beside each model counts the level's own registers only. The ``shift`` models differ from the ``func`` models at the reset pins only. In ``func`` ``noc_rst_n`` (and at the top ``presetn``) reaches only the first synchronizer stages and has a setup arc alone, while in ``shift`` the synchronizers are bypassed and the pins carry setup and hold arcs to every register. The sign-off run extracts once with the kit's one set of rules, so the three SPEF files of a level hold the same parasitics.
 
 The constraints are written out as the timer holds them once the mode's constraints are read, with plain numbers, in ps and fF. The sign-off command's port budgets count from the mean clock arrival at the registers, which the constraints express with ``-reference_pin`` on the register nearest that mean. That register differs from corner to corner, as it does in sign-off, which reads one corner a run, so each corner has its own file. Lib cells are named without their library.
 
@@ -70,8 +70,8 @@ Checks
      - Every pin shape of the LEF lies within a pin shape of its layer in the GDS's top cell and touches drawn metal of that layer. Every label of the top cell lies within a LEF shape of its pin on its layer, and every LEF pin has a label.
      - the partition's LEF with ``s_axi_awvalid`` moved by 1 um, and with ``cfg_drain`` left out
    * - models
-     - At SS and FF, each model's setup and hold at the input pins and its late and early arrival at the output pins agree within 2 ps with the netlist's timing. The partition is timed flat. The top is timed with the partition's models, and its model's delay arcs are derated at 0.95 and 1.05 as the top's constraints derate them.
-     - the partition's SS model given as its FF model
+     - At SS and FF, in both modes, each model's setup and hold at the input pins and its late and early arrival at the output pins agree within 2 ps with flat timing of the netlists and SPEF. Each output carries the load that the level's constraints give it in both runs, and the model's delay arcs are derated at 0.95 and 1.05 as the top's constraints derate them.
+     - the partition's SS model given as its FF model, and one output's load moved from 5 fF to 10 fF
    * - constraints
      - At SS and FF, in both modes, the worst setup and hold slack at every port and of every clock under the standalone constraints agree within 0.05 ps with those under the flow's own constraints.
      - the partition's ``func`` constraints at SS with every ``-reference_pin`` removed
@@ -79,7 +79,10 @@ Checks
 Results
 -------
 
-Run V5 built the views of both levels with ``make views`` from the layouts of runs P11 (partition) and T17 (top) on commit ``58581dd``, and ran ``make views-check`` on them. The make ends in an error because the top's model check fails. ``make views-check-selftest`` then fed the four bad inputs to the checks on these views, and each failed as it must. The model check compares neither TT nor the ``shift`` models.
+Run V7 built the views of release 1.1 (commit ``dfef583``) with ``make views`` from the layouts and sign-off runs of
+P12 (partition) and T18 (top), and ran ``make views-check-selftest`` and ``make views-check`` on them. Every check
+passed, and each of the five bad inputs of the selftest failed as it must. Record r15 gives the model check's
+earlier failure (run V5) and its cause.
 
 .. list-table::
    :header-rows: 1
@@ -99,12 +102,12 @@ Run V5 built the views of both levels with ``make views`` from the layouts of ru
      - pass
    * - models
      - ``hbsr_port``
-     - 32 arcs at each corner, largest difference 0.56 ps at SS and 0.32 ps at FF
+     - 32 arcs in ``func`` and 18 in ``shift`` at each corner, largest difference 0.51 ps (``func``, SS)
      - pass
    * - models
      - ``hydrus_bsr``
-     - 24 arcs at each corner, 6 of them beyond 2 ps, largest difference -39.22 ps at SS and -17.70 ps at FF
-     - fail
+     - 42 arcs in ``func`` and 28 in ``shift`` at each corner, largest difference 1.02 ps (``func``, SS), 0.57 ps at FF
+     - pass
    * - constraints
      - ``hbsr_port``
      - 1,870 figures in each mode and corner, 1,865 slacks compared in ``func`` and 1,866 in ``shift``, largest difference 0.00 ps
@@ -114,41 +117,6 @@ Run V5 built the views of both levels with ``make views`` from the layouts of ru
      - 9,282 figures in each mode and corner, 9,154 slacks compared in ``func`` and 9,156 in ``shift``, largest difference 0.00 ps
      - pass
 
-The pin check passes at both levels. The 29 inputs ``apb_pwdata[31:3]``, which no register reads, now have drawn metal under their pin shapes.
-
-The top's model gives the outputs that are launched inside the partitions (``s<N>_axi_*``) too early, in both their late and their early arrival. The table gives the model's arrival less the netlist's at the three outputs that the check times.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 30 20 25 25
-
-   * - Output
-     - Arrival
-     - SS (ps)
-     - FF (ps)
-   * - ``s0_axi_rvalid``
-     - late
-     - -12.99
-     - -5.99
-   * - ``s0_axi_rvalid``
-     - early
-     - -10.09
-     - -5.36
-   * - ``s4_axi_rdata[64]``
-     - late
-     - -39.22
-     - -17.70
-   * - ``s4_axi_rdata[64]``
-     - early
-     - -28.02
-     - -14.88
-   * - ``s1_axi_awready``
-     - late
-     - -13.01
-     - -5.88
-   * - ``s1_axi_awready``
-     - early
-     - -10.07
-     - -5.34
-
-The outputs launched by the top's own registers and every input agree within the 2 ps tolerance at SS, and within 0.6 ps at FF. The failure stays in the check as a listed miss. It had been put down to the partition model's clock-to-output arc being read at an ideal clock edge, but a trial that set the measured clock slew at the partitions' clock pins (about 37 ps) before the top's model was written left the misses as they were. On the layouts of runs P9 and T15 (run V3) all three outputs were 12.8 to 12.9 ps late and 10.1 to 10.2 ps early at SS, about 5% of the partition's own clock tree (259 ps to its latest register, 200 ps to its earliest), which points at the derate of that tree in the model. With the trunk of run T17 ``s4_axi_rdata[64]``, which u_port4 in the middle column launches, is 39.2 ps off at SS, and that is not explained. The cause is open. The Hydrus-BSR integration manual gives the margin that the chip must keep on these outputs (Known limitations).
+At the top, every model's late arrival stands at most 1.0 ps after flat timing and its early arrival at most 0.6 ps
+before it, so the models lean to the pessimistic side for setup and for hold at the chip. The TT models and the pins
+outside the check's lists are not compared.

@@ -891,6 +891,149 @@ Synthesis runs give cells instead.
      -
      - 15 steps passed, 15 minutes
      - this table
+   * - V6
+     - 7085f9e on P11 and T17
+     - both
+     - integration views and their checks, models flat with sign-off parasitics
+     -
+     -
+     -
+     -
+     -
+     - every model arc within 1.02 ps of flat timing, both modes; pins and constraints pass
+     - r15
+   * - D1
+     - 58581dd on P11
+     - partition
+     - drc only, seeds 1 to 47
+     -
+     -
+     -
+     -
+     - 0
+     - every seed passed; with P12's draw 126 of 130 windows
+     - r16
+   * - D2
+     - 58581dd on T17
+     - top
+     - drc only, seeds 1 to 3
+     -
+     -
+     -
+     -
+     - 0
+     - every seed passed; with T18's draw 518 of 1,330 windows
+     - r16
+   * - C14
+     - dfef583
+     - both
+     - CI from a clean checkout
+     -
+     -
+     -
+     -
+     -
+     - 15 steps passed, 23 minutes beside P12 and T18
+     - this table
+   * - P12
+     - dfef583
+     - partition
+     - make signoff from a clean checkout, whole sign-off, PASS
+     - +40.0
+     - 0
+     - +6.1
+     - 0
+     - 0
+     - 28 checks; the layout of P11; mutants 29 of 30, 20 of 20 (20 by the top's bench alone)
+     - README
+   * - T18
+     - dfef583
+     - top
+     - make signoff from a clean checkout, whole sign-off, PASS
+     - +19.2
+     - 0
+     - +9.0
+     - 0
+     - 0
+     - 29 checks; the layout of T17; drop 1.352%, 242.2 mW
+     - README
+   * - K6
+     - dfef583 on P12 and T18
+     - both
+     - own checks (scan, four-state, Vt, partitions, cell classes)
+     -
+     -
+     -
+     -
+     -
+     - as K5
+     - README
+   * - F5
+     - dfef583 on P12 and T18
+     - both
+     - flat timing and clock arrival
+     - +21.0 flat
+     - 0
+     - +6.1 flat
+     - n/a
+     - n/a
+     - as F4
+     - README
+   * - I8
+     - dfef583 on P12 and T18
+     - both
+     - IR maps and summed drop
+     -
+     -
+     -
+     -
+     -
+     - 1.611% VDD, 1.638% VSS against 2.4%
+     - runs/ir
+   * - W5
+     - dfef583 on P12 and T18
+     - both
+     - workload power and reports
+     -
+     -
+     -
+     -
+     -
+     - idle 14.9%, two ports 58.8% of 65.8 mW
+     - runs/power
+   * - R3
+     - dfef583
+     - partition
+     - release run (signoff run --release) from a clean checkout
+     -
+     -
+     -
+     -
+     -
+     - PASS, 29 checks, record of P12 included, 21 minutes
+     - README
+   * - R4
+     - dfef583
+     - top
+     - release run (signoff run --release) from a clean checkout
+     -
+     -
+     -
+     -
+     -
+     - PASS, 30 checks, levels and record of T18 included, 80 minutes
+     - README
+   * - V7
+     - dfef583 on P12 and T18
+     - both
+     - integration views, their checks and selftest
+     -
+     -
+     -
+     -
+     -
+     - every check passed; model arcs within 1.02 ps of flat timing; selftest failed its five bad inputs
+     - doc/views.rst, r15
 
 Runs T1 to T6 were made from the working tree on top of the commit named, with the change that the record
 describes and that was committed next. T1 used the 70.2 um spine and 20 um east column, T2 as well, T3 onwards the
@@ -938,3 +1081,11 @@ of commit 58581dd from a clean checkout with empty HOME. P11 and T17 are one ``m
 of commit 58581dd, whose own checks K5, flat timing F4, drop maps I7 and workload power W4 ran in the same make,
 and V5 built and checked the views of the same layouts. C13 is the CI run of commit e1a6a21, which adds the
 records of these runs.
+
+V6 rebuilt and checked the views of the layouts of P11 and T17 with the flow of commit 7085f9e, which writes the
+models with the level flat and with the sign-off parasitics; record r15 compares it with V5. D1 and D2 ran only the
+sign-off DRC with further seeds on the layouts of P11 and T17, which P12 and T18 repeat (the same DEF files); record
+r16 and runs/drc/ give the windows of each. C14 is the CI run of commit dfef583 from a clean checkout with empty
+HOME. P12 and T18 are one ``make signoff`` on a clean checkout of commit dfef583, release 1.1, whose own checks K6,
+flat timing F5, drop maps I8 and workload power W5 ran in the same make and repeated K5, F4, I7 and W4. R3 and R4
+are the release runs of both levels on the same checkout, and V7 built and checked its views.
