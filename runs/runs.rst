@@ -1034,6 +1034,17 @@ Synthesis runs give cells instead.
      -
      - every check passed; model arcs within 1.02 ps of flat timing; selftest failed its five bad inputs
      - doc/views.rst, r15
+   * - C15
+     - dfaf721
+     - both
+     - CI from a clean checkout
+     -
+     -
+     -
+     -
+     -
+     - 15 steps passed, 16 minutes
+     - this table
 
 Runs T1 to T6 were made from the working tree on top of the commit named, with the change that the record
 describes and that was committed next. T1 used the 70.2 um spine and 20 um east column, T2 as well, T3 onwards the
@@ -1088,4 +1099,5 @@ sign-off DRC with further seeds on the layouts of P11 and T17, which P12 and T18
 r16 and runs/drc/ give the windows of each. C14 is the CI run of commit dfef583 from a clean checkout with empty
 HOME. P12 and T18 are one ``make signoff`` on a clean checkout of commit dfef583, release 1.1, whose own checks K6,
 flat timing F5, drop maps I8 and workload power W5 ran in the same make and repeated K5, F4, I7 and W4. R3 and R4
-are the release runs of both levels on the same checkout, and V7 built and checked its views.
+are the release runs of both levels on the same checkout, and V7 built and checked its views. C15 is the CI run of
+commit dfaf721, which adds the records of these runs.

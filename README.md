@@ -51,8 +51,8 @@ Commits after `dfef583` change only documents, records, the DRC window tables an
 
 The power reports of the three workloads are in runs/power/ (power_summary.rst), the drop maps of both levels and
 rails in runs/ir/, the DRC window tables in runs/drc/, and the run records in runs/ (runs.rst has the table of
-every run). CI run C14 of commit `dfef583` passed 15 steps, 0 failed, from a clean checkout with an empty HOME, in
-23 minutes beside the release's runs.
+every run). CI runs C14 of commit `dfef583` and C15 of commit `dfaf721` passed 15 steps, 0 failed, from clean
+checkouts with an empty HOME (C15 in 16 minutes).
 
 ## Release 1.1
 
