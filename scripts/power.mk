@@ -136,3 +136,43 @@ power-reports-selftest: $(POWER_RUNS:%=$(POWER_DIR)/%.summary)
 	@$(call must_fail,power reports without the idle bench log,$(POWER_NO_LOG).log,MISS power report: .*idle.bench.log: No such,\
 	  $(call power_report,$(POWER_NO_LOG),$(POWER_NO_LOG)/reports,selftest))
 	@$(call power_report_none,$(POWER_NO_LOG))
+
+# power by class and unit, from the window activity and summaries of make power
+POWER_COMMIT ?= $(shell git rev-parse --short HEAD)
+
+# $(call power_breakdown,RUN,OUT,ACTIVITY[,SETTINGS])
+power_breakdown = mkdir -p $(dir $(2)) && $(POWER_ENV) POWER_WORKLOAD=$(1) POWER_OUT=$(2) POWER_ACTIVITY=$(3) \
+  POWER_SUMMARY=$(POWER_DIR)/$(1).summary $(4) $(PNR) scripts/power_breakdown.tcl > $(2).log 2>&1; \
+  status=$$?; grep -E '^(annotation|breakdown|MISS)' $(2).log; \
+  [ $$status -eq 0 ] || { grep -q '^MISS' $(2).log || tail -20 $(2).log; exit 1; }
+
+.PHONY: power-breakdown power-breakdown-selftest
+
+power-breakdown:
+	@for run in $(POWER_RUNS); do \
+	  $(call power_breakdown,$$run,$(POWER_DIR)/$$run.breakdown,$(POWER_DIR)/$$run.saif); \
+	done
+	@$(PYTHON) scripts/power_breakdown.py $(foreach run,$(POWER_RUNS),--$(run) $(POWER_DIR)/$(run).breakdown.txt) \
+	  --run '$(POWER_RUN)' --commit '$(POWER_COMMIT)' --out $(POWER_REPORT_DIR)/power_breakdown.rst
+
+# the full run's activity cut in half, the partition's root clock gate without its output,
+# and a summary whose total is a tenth too high
+POWER_BREAKDOWN_CUT = $(POWER_DIR)/breakdown_saif_cut
+POWER_BREAKDOWN_GATE = $(POWER_DIR)/breakdown_gate_cut
+POWER_BREAKDOWN_TOTAL = $(POWER_DIR)/breakdown_total
+
+power-breakdown-selftest:
+	@rm -rf $(POWER_BREAKDOWN_CUT) && mkdir -p $(POWER_BREAKDOWN_CUT)
+	@lines=$$(wc -l < $(POWER_DIR)/full.saif) && head -n $$((lines / 2)) $(POWER_DIR)/full.saif > $(POWER_BREAKDOWN_CUT)/full.saif
+	@$(call must_fail,power breakdown with the activity cut short,$(POWER_BREAKDOWN_CUT).log,MISS breakdown full: .*unreadable,\
+	  $(call power_breakdown,full,$(POWER_BREAKDOWN_CUT)/full,$(POWER_BREAKDOWN_CUT)/full.saif))
+	@rm -rf $(POWER_BREAKDOWN_GATE) && mkdir -p $(POWER_BREAKDOWN_GATE)
+	@sed '/u_clk_ctrl\.u_gate\.u_icg /,/;/ s/\.GCLK([^)]*)/.GCLK()/' $(PORT_SIGNOFF)/layout/final.v > $(POWER_BREAKDOWN_GATE)/final.v
+	@! cmp -s $(PORT_SIGNOFF)/layout/final.v $(POWER_BREAKDOWN_GATE)/final.v || { echo "the root clock gate is not in the partition netlist"; exit 1; }
+	@$(call must_fail,power breakdown with the root clock gate's output open,$(POWER_BREAKDOWN_GATE).log,MISS breakdown full: .*unclassified,\
+	  $(call power_breakdown,full,$(POWER_BREAKDOWN_GATE)/full,$(POWER_DIR)/full.saif,\
+	    POWER_NETLISTS='$(POWER_BREAKDOWN_GATE)/final.v $(TOP_SIGNOFF)/layout/final.v'))
+	@rm -rf $(POWER_BREAKDOWN_TOTAL) && mkdir -p $(POWER_BREAKDOWN_TOTAL)
+	@awk '/^design / { $$2 = sprintf("%.6e", 1.1 * $$2) } { print }' $(POWER_DIR)/full.summary > $(POWER_BREAKDOWN_TOTAL)/full.summary
+	@$(call must_fail,power breakdown against a total a tenth too high,$(POWER_BREAKDOWN_TOTAL).log,MISS breakdown full: the classes sum,\
+	  $(call power_breakdown,full,$(POWER_BREAKDOWN_TOTAL)/full,$(POWER_DIR)/full.saif,POWER_SUMMARY=$(POWER_BREAKDOWN_TOTAL)/full.summary))
