@@ -48,7 +48,7 @@ $(PORT)/synth.v: $(PORT)/synth.key
 	@$(call synthesize,hbsr_port,$(PORT),constraints/hbsr_port_func.sdc,$(PORT_RTL),)
 
 # the partition enters the top's synthesis as its slow timing view
-TOP_SYNTH_RTL = rtl/hbsr_pkg.sv rtl/hbsr_sync.sv rtl/hbsr_rst_sync.sv $(TOP_RTL)
+TOP_SYNTH_RTL = rtl/hbsr_pkg.sv rtl/hbsr_sync.sv rtl/hbsr_rst_sync.sv rtl/hbsr_clk_gate.sv rtl/hbsr_clk_ctrl.sv $(TOP_RTL)
 
 $(TOP)/synth.key: $(PORT)/hbsr_port_SS.lib FORCE
 	$(call key,$(SYNTH_VERSION) $(SLOW_LIBS),$(TOP_SYNTH_RTL) $(PORT)/hbsr_port_SS.lib constraints/hydrus_bsr*.sdc tools/synth.tcl)

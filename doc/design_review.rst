@@ -1,7 +1,7 @@
 Design review
 =============
 
-The architecture was reviewed against the requirements before design work, by working concrete cases through it. Rows R1 to R11 come from the first review and S1 to S4 from a second one. Rows C1, C2, C3 and C5 are the findings of the review of the first signed-off layouts, V1 to V12 come from a third review, of the clock trees and the power grid that answer them, held before the layouts were rebuilt, V13 to V20 from a review of the top's clock trunk before its whole runs, and V21 to V25 from the work on release 1.1 (the views, the resets of the status snapshot, the issue order at the top's bench and the DRC windows). Each row gives the case that fails, its severity, the fix that was made in the architecture or the reason for none, and the test or run that covers it. Bench runs are named as in the testbench, ``make model`` runs the protocol models, and flow checks are named by their make targets.
+The architecture was reviewed against the requirements before design work, by working concrete cases through it. Rows R1 to R11 come from the first review and S1 to S4 from a second one. Rows C1, C2, C3 and C5 are the findings of the review of the first signed-off layouts, V1 to V12 come from a third review, of the clock trees and the power grid that answer them, held before the layouts were rebuilt, V13 to V20 from a review of the top's clock trunk before its whole runs, and V21 to V25 from the work on release 1.1 (the views, the resets of the status snapshot, the issue order at the top's bench and the DRC windows), and G1 to G9 from a review of the crossbar and monitor clock gates, held on the changed plan before their RTL was written. Each row gives the case that fails, its severity, the fix that was made in the architecture or the reason for none, and the test or run that covers it. Bench runs are named as in the testbench, ``make model`` runs the protocol models, and flow checks are named by their make targets.
 
 .. list-table::
    :header-rows: 1
@@ -232,3 +232,48 @@ The architecture was reviewed against the requirements before design work, by wo
      - medium
      - Further draws with other seeds until every window of the partition was drawn, and of the top as far as time allowed, with a table of the windows that each draw checked.
      - D1 and D2, record r16, runs/drc/
+   * - G1
+     - The monitor's wake left out the new-grant flags, so an exclusive read granted at edge g was taken into the first stage at g + 1 but its reservation was set one edge late, after a plain write granted at g + 2 had been compared with the entry's old content, and the read's reservation survived the write.
+     - high
+     - The wake term holds every exclusive grant's new-grant flag and every flag one stage ahead of a monitor register. The rule is stated in the specification (Crossbar and monitor clock gates).
+     - ``excl-mon-gate`` (the gated monitor against an ungated copy, cycle by cycle, four seeds of 500,000 cycles), exclusive run
+   * - G2
+     - The port slice woke on the head of a skid, but the port arbiters grant the candidate, which is the tail while the head commits, so a port's data registers could miss the beat that followed another port's beat in the same skid.
+     - high
+     - The port slice wakes on any skid's candidate naming the port. The port arbiters stay on the free-running clock, so a commit at edge n implies the wake after edge n - 1 and the data registers are clocked at n + 1.
+     - random, partial and throughput runs (RTL and gate level)
+   * - G3
+     - A granule change while the monitor slept with valid reservations left each reservation's channel stale, and the first write after the drain could be compared against the old channel.
+     - high
+     - ``cfg_drain`` is part of the monitor's wake term, so the monitor is clocked through every drain.
+     - ``excl-mon-gate`` (drains with granule changes, and its selftest with the drain term removed), granule run
+   * - G4
+     - Wake terms were given as unregistered logic (the pull request's compares), the placement of eleven gates and their enables was not stated, and the wake paths lose the insertion delay below the gates.
+     - medium
+     - Every term is an OR of registers or of a compare of a register with a constant. A read count with a registered zero flag was added. The flow places each gate and its enable register at the mean of its registers and clocks the enable beside the gate, and the wake paths are timed at SS with propagated clocks.
+     - T19 (slack at both corners, clocks)
+   * - G5
+     - The read count was not specified, and a last beat of an ID that was never sent could lower it to zero with reads outstanding.
+     - medium
+     - An 8-bit count (at most 6 x 32 reads), lowered only by a last beat whose ID names a port and only above zero.
+     - random and errors runs
+   * - G6
+     - ``cfg_valid`` reaches the skids' registered ``in_ready`` while their gate may be closed, against the plan's statement that every input of a gated register arrives while it is open.
+     - low
+     - The exception is stated, with the reason it is harmless (the ready stays low until the channel's first request). The interface document states that ``rready`` and ``bready`` stay low until then.
+     - resets and handshake_resets runs
+   * - G7
+     - Gated spine registers sample reset one edge after the free-running ones, which the reset length's derivation did not count.
+     - low
+     - The Reset section counts 5 cycles for the spine as for a partition, within the 16-cycle minimum.
+     - resets and handshake_resets runs
+   * - G8
+     - In a sleeping channel the exclusive read's waiting flag would be set one edge later, so a write captured an edge after the read could be granted ahead of it.
+     - medium
+     - The waiting flag stays on the free-running clock beside the request buffers, so writes are held from the same edge as without gates.
+     - exclusive run
+   * - G9
+     - A port slice that held the W pull arbiter woke only when its piece reached the head of the W order FIFO, which cost a bubble at each change of port.
+     - low
+     - The pull, R and B arbiters stay on the free-running clock. Only the data registers toward each partition are gated.
+     - throughput run (1000 write beats per 1000 cycles)

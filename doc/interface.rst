@@ -629,7 +629,7 @@ No port accepts a transfer while the logic behind it is in reset. An AXI ready o
      - AXI ports
      - APB port and registers
    * - ``noc_rst_n`` alone
-     - Every ``noc_clk`` register resets. Transfers accepted before the reset are never answered. Every ready output (``s*_axi_*ready``, ``m*_axi_rready``, ``m*_axi_bready``) stays low until the pclk side has sent CTRL again and the noc copy is valid, and the granule is then the pclk CTRL value. Reservations are cleared.
+     - Every ``noc_clk`` register resets. Transfers accepted before the reset are never answered. Every ready output (``s*_axi_*ready``, ``m*_axi_rready``, ``m*_axi_bready``) stays low until the pclk side has sent CTRL again and the noc copy is valid, and the granule is then the pclk CTRL value. A channel port's ``rready`` and ``bready`` stay low longer, until the channel first sends a request, since they are registered in the channel slice, which sleeps until then. Reservations are cleared.
      - Transfers continue. BUSY rises when a snapshot shows the noc copy invalid, about 45 ``noc_clk`` and 7 ``pclk`` cycles after the reset begins, and stays 1 until the resent CTRL is applied, so a CTRL write meanwhile gets PSLVERR. A CTRL write accepted before BUSY rises is sent and applied like any other. The counters restart at 0, and a snapshot read may return the count from before the reset for up to 64 ``pclk`` cycles.
    * - ``presetn`` alone
      - Traffic continues and the live configuration is unchanged.

@@ -314,6 +314,64 @@ The input registers stay on the free-running clock so that no request is lost on
 
 Synthesis adds clock gates on register enables elsewhere, with ``scan_en`` on their test enable.
 
+Crossbar and monitor clock gates
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top gates its crossbar and its exclusive monitor by their own activity, with eleven root gates built as in the partitions: a ``hbsr_clk_ctrl`` each, with the gate, its enable register, the same reset rule and ``scan_en`` on the test enable. The enable register of gate G is loaded with G's wake term at every edge, so the gated edge n + 1 passes exactly when the term was 1 in the state after edge n - 1. A gated register may therefore change at edge n + 1 only if the flag that announces the change, one stage earlier, is part of the wake term after edge n - 1. Every term is an OR of registers, or of a compare of a register with a constant, so no port reaches an enable register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 48
+
+   * - Gate
+     - Gated registers
+     - Wake term
+   * - ``g_chan[c].u_clk_ctrl`` (four, in the east column)
+     - AR and AW arbiters and output registers of channel c, its W order FIFO, pull pipeline, beat FIFO and W output register, its R and B skids, its read and write counts, ``excl_block`` and ``excl_id``
+     - a piece waiting in one of the channel's AR or AW request buffers, the valid or new-grant flag of its AR or AW output register, a read or a write outstanding at the channel (``reads_none``, ``writes_none``), an entry of the W order FIFO, a W beat pulled, held or on ``m_wvalid``, a beat, commit or port select in the R or B skid, ``excl_block``, or the channel's exclusive read waiting flag
+   * - ``g_port[p].u_clk_ctrl`` (six, beside each partition)
+     - the R and B data registers toward partition p (``r_idx``, ``r_data``, ``r_resp``, ``r_last``, ``b_idx``, ``b_resp``)
+     - the candidate of any channel's R or B skid, the beat that heads the skid after the next edge, naming port p
+   * - ``u_excl_mon.u_clk_ctrl``
+     - every register of the monitor
+     - an exclusive AR or AW waiting in a request buffer or newly granted, any valid flag of the monitor's three stages and of its result registers, a valid reservation or a set in stage 1 together with an AW waiting in a request buffer or newly granted, or ``cfg_drain``
+   * - free-running
+     - the request buffers (one entry per port, channel and direction), each channel's exclusive read waiting flag (``ar_lock_wait_q``), the port arbiters of W pulls, R and B, the AR, AW and W credit pulses, ``r_valid`` and ``b_valid`` toward the partitions, the exclusive slot counter, the enable registers, ``hbsr_regs`` and the reset synchronizers
+     - none
+
+The request buffers take the ``spn_ar`` and ``spn_aw`` pieces, which have no back-pressure, so they stay on the free-running clock and are the channel's wake. A buffer hands on its entry only at an edge that reaches the gated logic, since the grant that pops it and loads the credit pulse is qualified by the channel's enable. The exclusive read waiting flag follows the buffers on the free-running clock, so writes are held from the same edge as without gates. The slot counter runs free so that the channels' slots stay in step.
+
+A channel counts the reads that it has sent and not yet answered with a last beat, in 8 bits as it counts writes until their B (at most 6 x 32 pieces). A last beat lowers the count only when the count is above zero and its ID names a port, because a beat of an ID that was never sent lies outside the interface. The R and B skids are therefore clocked whenever a beat may come, and ``m_rready`` and ``m_bready`` never take a beat past a closed gate. A W beat arrives only for a pull in flight, and ``m_awready``, ``m_arready`` and ``m_wready`` matter only while the output register that they answer is valid. A monitor result arrives only for an exclusive write, which holds ``excl_block`` and an entry of its channel's W order FIFO. Two inputs reach gated registers while their gate may be closed: ``cfg_valid``, which the skids' registered ``in_ready`` follows, and ``cfg_granule``, which the monitor's per-reservation channel follows. A sleeping skid keeps ``in_ready`` low after ``cfg_valid`` rises until its channel first wakes, which is at a grant and so before any R or B can come. The monitor wakes for the whole drain, in which the granule changes.
+
+The port arbiters stay on the free-running clock. A skid commits a beat to port p at edge n only if its candidate named p after edge n - 1, which is port p's wake term, so the data registers of port p are clocked at edge n + 1, where they take the beat with ``r_valid`` or ``b_valid``. A port slice therefore wakes in time and costs no cycle.
+
+The monitor is clocked at every edge at which its state would change without gates. Its first stage takes a grant one edge after the output register, and every grant that it must see (every exclusive one, and every write while a reservation is valid or being set) waits at least one edge in a request buffer before it, so the wake term holds that buffer or the new-grant flag one edge ahead of each stage. Plain writes granted while no reservation is valid or being set are not taken into the first stage, which changes nothing, because they can clear no reservation. The reservations are kept while the monitor sleeps, since its registers hold, and it sleeps with valid reservations only while no write waits or is granted.
+
+Waking costs a cycle only for a piece into a sleeping channel.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Event at edge n
+     - Earliest effect
+   * - a piece enters a sleeping channel's request buffer
+     - enable at n + 1, grant into the output register and credit pulse at n + 2 (n + 1 when awake)
+   * - an exclusive read enters a sleeping channel's request buffer
+     - waiting flag at n + 1 as when awake, grant at n + 2 or at its slot after
+   * - a beat enters a channel's R or B skid
+     - commit at n + 1, ``r_valid`` or ``b_valid`` and the port's data registers at n + 2, as without gates
+   * - a write piece is granted
+     - first pull at n + 1, as without gates
+   * - an exclusive AR or AW enters a request buffer
+     - monitor enable at n + 1, so the monitor is clocked from n + 2, before the grant can reach its first stage
+   * - an AW enters a request buffer while a reservation is valid or being set
+     - monitor enable at n + 1, so the first stage takes the grant at n + 2 or later and no write escapes its compare
+
+Gated registers reset one edge after the free-running ones, because the enable register is set at the first edge of reset and the gated logic samples reset at the edge after, as in a partition.
+
+In scan shift every gate is open. In capture, the enable registers are scan flops like any other and the gates follow them.
+
 Crossings
 ~~~~~~~~~
 
@@ -336,7 +394,7 @@ Resets
      - Derivation
    * - ``noc_rst_n``
      - 16 ``noc_clk`` cycles
-     - The synchronized reset is asserted within 3 edges of the pin, two for the flops and one more when the first sample goes metastable. A spine register resets at the next edge, so the spine needs 4 cycles. In a partition the enable register is set at that edge and the gated logic samples reset at the edge after, so a partition needs 5. The remainder is margin.
+     - The synchronized reset is asserted within 3 edges of the pin, two for the flops and one more when the first sample goes metastable. In a partition and in the gated slices of the spine the enable register is set at the next edge and the gated logic samples reset at the edge after, so both need 5. The remainder is margin.
    * - ``presetn``
      - 4 ``pclk`` cycles
      - 3 edges through the synchronizer and 1 at which the pclk registers reset

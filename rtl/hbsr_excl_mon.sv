@@ -3,7 +3,13 @@ module hbsr_excl_mon
 (
   input  logic                               clk,
   input  logic                               rst_n,
+  input  logic                               test_en,
   input  logic [GRAN_W-1:0]                  cfg_granule,
+  input  logic                               cfg_drain,
+
+  // requests waiting in the crossbar's buffers
+  input  logic                               lock_wait,
+  input  logic                               aw_wait,
 
   // read grants from the channel output registers
   input  logic [CHANNELS-1:0]                ar_new,
@@ -97,6 +103,27 @@ module hbsr_excl_mon
   logic [RES-1:0]                 clear_excl;
   logic [RANK_W-1:0]              set_rank;
 
+  logic                           wake;
+  logic                           gclk;
+
+  // The monitor is clocked at every edge at which its state would change. Each grant that it
+  // must see waits at least one edge in a request buffer, so the buffer or the new-grant flag
+  // wakes it one edge ahead of each stage. The granule changes only in a drain.
+  assign wake = lock_wait
+              | (|(ar_new & ar_lock)) | (|(aw_new & aw_lock))
+              | ((|res_valid | x1_valid) & (aw_wait | (|aw_new)))
+              | (|w1_valid) | x1_valid | (|just_set) | (|clear_plain_q) | x2_write | result_valid | (|x_valid)
+              | cfg_drain;
+
+  hbsr_clk_ctrl u_clk_ctrl (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .test_en (test_en),
+    .wake    (wake),
+    .enable  (),
+    .gclk    (gclk)
+  );
+
   // end of each write piece within its 256 B block, one past its last byte
   always_comb begin
     for (int c = 0; c < CHANNELS; c++) begin
@@ -170,7 +197,7 @@ module hbsr_excl_mon
     x_tsize = sum[3] ? 3'd7 : sum[2:0];
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     if (!rst_n) begin
       w1_valid <= '0;
       x1_valid <= 1'b0;
@@ -182,7 +209,7 @@ module hbsr_excl_mon
 
   // a write can only overlap a reservation of its own channel, so every entry
   // compares the block address of that one channel's write
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     for (int c = 0; c < CHANNELS; c++) begin
       if (aw_new[c]) begin
         w1_excl[c] <= aw_lock[c];
@@ -287,7 +314,7 @@ module hbsr_excl_mon
   assign clear_late = clear_plain_q & ~just_set;
   assign clear_excl = {RES{x2_write}} & (x2_own | ({RES{x2_pass}} & x2_overlap));
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     if (!rst_n) begin
       res_valid <= '0;
       just_set <= '0;
@@ -307,7 +334,7 @@ module hbsr_excl_mon
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     for (int e = 0; e < RES; e++) begin
       if (target[e]) begin
         res_port[e] <= x1_id[CID_W-1 -: PORT_W];
@@ -325,7 +352,7 @@ module hbsr_excl_mon
 
   // channel of each reservation under the present granule, one-hot because it selects
   // some fifty bits in each compare stage
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     for (int e = 0; e < RES; e++) begin
       logic [CHAN_W-1:0] chan;
       case (cfg_granule)
@@ -352,7 +379,7 @@ module hbsr_excl_mon
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     if (!rst_n) begin
       for (int e = 0; e < RES; e++) begin
         res_rank[e] <= RANK_W'(e);
@@ -369,7 +396,7 @@ module hbsr_excl_mon
   end
 
   // results
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     if (!rst_n) begin
       result_valid <= 1'b0;
       x_valid <= '0;
@@ -381,7 +408,7 @@ module hbsr_excl_mon
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     if (x1_valid && !x1_read) begin
       result_chan <= x1_chan;
       result_pass <= pass;

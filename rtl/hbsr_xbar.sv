@@ -5,6 +5,7 @@ module hbsr_xbar
 ) (
   input  logic                                  clk,
   input  logic                                  rst_n,
+  input  logic                                  test_en,
   input  logic                                  cfg_valid,
 
   // read pieces from the ports
@@ -102,7 +103,11 @@ module hbsr_xbar
   output logic [CHANNELS-1:0][PLEN_W-1:0]       mon_aw_len,
   input  logic                                  mon_result_valid,
   input  logic [CHAN_W-1:0]                     mon_result_chan,
-  input  logic                                  mon_result_pass
+  input  logic                                  mon_result_pass,
+
+  // requests that the exclusive monitor must wake for
+  output logic                                  mon_lock_wait,
+  output logic                                  mon_aw_wait
 );
 
   localparam int R_W = TIDX_W + DATA_W + 2 + 1;
@@ -162,10 +167,42 @@ module hbsr_xbar
   logic [CHANNELS-1:0][PLEN_W-1:0]   ar_out_len;
   logic [CHANNELS-1:0][PLEN_W-1:0]   aw_out_len;
 
+  // clock gates of the channel and port slices
+  logic [CHANNELS-1:0]               chan_wake;
+  logic [CHANNELS-1:0]               chan_enable;
+  logic [CHANNELS-1:0]               chan_clk;
+  logic [PORTS-1:0]                  port_wake;
+  logic [PORTS-1:0]                  port_enable;
+  logic [PORTS-1:0]                  port_clk;
+  logic [CHANNELS-1:0]               ar_waiting;
+  logic [CHANNELS-1:0]               aw_waiting;
+  logic [CHANNELS-1:0]               ar_busy;
+  logic [CHANNELS-1:0]               aw_busy;
+  logic [CHANNELS-1:0]               w_busy;
+  logic [CHANNELS-1:0]               r_busy;
+  logic [CHANNELS-1:0]               b_busy;
+  logic [CHANNELS-1:0][OUT_W-1:0]    reads_out;
+  logic [CHANNELS-1:0]               reads_none;
+  logic [CHANNELS-1:0]               ar_sent;
+  logic [CHANNELS-1:0]               r_done;
+
   // channel slices at the east end
   for (genvar c = 0; c < CHANNELS; c++) begin : g_chan
     logic [PORTS-1:0] ar_hit;
     logic [PORTS-1:0] aw_hit;
+
+    // the slice sleeps while no piece waits, no transfer is outstanding and nothing moves inside it
+    assign chan_wake[c] = ar_waiting[c] | aw_waiting[c] | ar_busy[c] | aw_busy[c] | !reads_none[c] | !writes_none[c]
+                        | w_busy[c] | r_busy[c] | b_busy[c] | excl_block[c] | ar_lock_wait_q[c];
+
+    hbsr_clk_ctrl u_clk_ctrl (
+      .clk     (clk),
+      .rst_n   (rst_n),
+      .test_en (test_en),
+      .wake    (chan_wake[c]),
+      .enable  (chan_enable[c]),
+      .gclk    (chan_clk[c])
+    );
 
     for (genvar p = 0; p < PORTS; p++) begin : g_hit
       assign ar_hit[p] = ar_valid[p] && ar_chan[p] == CHAN_W'(c);
@@ -174,6 +211,8 @@ module hbsr_xbar
 
     hbsr_xbar_issue u_ar (
       .clk          (clk),
+      .gclk         (chan_clk[c]),
+      .enable       (chan_enable[c]),
       .rst_n        (rst_n),
       .in_valid     (ar_hit),
       .in_idx       (ar_idx),
@@ -189,6 +228,8 @@ module hbsr_xbar
       .allow_plain  (1'b1),
       .allow_lock   (ar_allow_lock[c]),
       .lock_waiting (ar_lock_waiting[c]),
+      .waiting      (ar_waiting[c]),
+      .busy         (ar_busy[c]),
       .grant        (ar_grant[c]),
       .load         (ar_load[c]),
       .load_port    (ar_load_port[c]),
@@ -211,6 +252,8 @@ module hbsr_xbar
 
     hbsr_xbar_issue u_aw (
       .clk          (clk),
+      .gclk         (chan_clk[c]),
+      .enable       (chan_enable[c]),
       .rst_n        (rst_n),
       .in_valid     (aw_hit),
       .in_idx       (aw_idx),
@@ -226,6 +269,8 @@ module hbsr_xbar
       .allow_plain  (aw_allow_plain[c]),
       .allow_lock   (aw_allow_lock[c]),
       .lock_waiting (aw_lock_waiting[c]),
+      .waiting      (aw_waiting[c]),
+      .busy         (aw_busy[c]),
       .grant        (aw_grant[c]),
       .load         (aw_load[c]),
       .load_port    (aw_load_port[c]),
@@ -271,7 +316,7 @@ module hbsr_xbar
     end
 
     // the flags are kept as registers so that the grant does not wait on a compare of the count
-    always_ff @(posedge clk) begin
+    always_ff @(posedge chan_clk[c]) begin
       if (!rst_n) begin
         writes_out[c] <= '0;
         writes_none[c] <= 1'b1;
@@ -288,10 +333,29 @@ module hbsr_xbar
       end
     end
 
+    // reads sent and not yet answered by their last beat. a beat of an id that names no
+    // port was never sent, so it leaves the count alone.
+    assign ar_sent[c] = m_arvalid[c] & m_arready[c];
+    assign r_done[c] = m_rvalid[c] & m_rready[c] & m_rlast[c] & !reads_none[c]
+                     & (m_rid[c][CID_W-1 -: PORT_W] < PORT_W'(PORTS));
+
+    always_ff @(posedge chan_clk[c]) begin
+      if (!rst_n) begin
+        reads_out[c] <= '0;
+        reads_none[c] <= 1'b1;
+      end else if (ar_sent[c] && !r_done[c]) begin
+        reads_out[c] <= reads_out[c] + 1'b1;
+        reads_none[c] <= 1'b0;
+      end else if (r_done[c] && !ar_sent[c]) begin
+        reads_out[c] <= reads_out[c] - 1'b1;
+        reads_none[c] <= reads_out[c] == OUT_W'(1);
+      end
+    end
+
     // a granted exclusive write holds the channel's writes until it fails or its b arrives
     assign excl_result[c] = mon_result_valid && mon_result_chan == CHAN_W'(c);
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge chan_clk[c]) begin
       if (!rst_n) begin
         excl_block[c] <= 1'b0;
       end else if (mon_aw_new[c] && mon_aw_lock[c]) begin
@@ -303,7 +367,7 @@ module hbsr_xbar
       end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge chan_clk[c]) begin
       if (mon_aw_new[c] && mon_aw_lock[c]) begin
         excl_id[c] <= m_awid[c];
       end
@@ -333,7 +397,7 @@ module hbsr_xbar
     hbsr_xbar_wch #(
       .BEAT_SLOTS (W_SLOTS)
     ) u_w (
-      .clk          (clk),
+      .clk          (chan_clk[c]),
       .rst_n        (rst_n),
       .push         (aw_load[c]),
       .push_port    (aw_load_port[c]),
@@ -352,13 +416,14 @@ module hbsr_xbar
       .m_wdata      (m_wdata[c]),
       .m_wstrb      (m_wstrb[c]),
       .m_wlast      (m_wlast[c]),
-      .m_wready     (m_wready[c])
+      .m_wready     (m_wready[c]),
+      .busy         (w_busy[c])
     );
 
     hbsr_xbar_rsp #(
       .W (R_W)
     ) u_r (
-      .clk         (clk),
+      .clk         (chan_clk[c]),
       .rst_n       (rst_n),
       .enable      (cfg_valid),
       .in_valid    (m_rvalid[c]),
@@ -369,13 +434,14 @@ module hbsr_xbar
       .cand_port   (r_cand_port[c]),
       .commit_next (r_commit[c]),
       .select      (r_select[c]),
-      .head_data   (r_head[c])
+      .head_data   (r_head[c]),
+      .busy        (r_busy[c])
     );
 
     hbsr_xbar_rsp #(
       .W (B_W)
     ) u_b (
-      .clk         (clk),
+      .clk         (chan_clk[c]),
       .rst_n       (rst_n),
       .enable      (cfg_valid),
       .in_valid    (m_bvalid[c]),
@@ -386,7 +452,8 @@ module hbsr_xbar
       .cand_port   (b_cand_port[c]),
       .commit_next (b_commit[c]),
       .select      (b_select[c]),
-      .head_data   (b_head[c])
+      .head_data   (b_head[c]),
+      .busy        (b_busy[c])
     );
   end
 
@@ -411,6 +478,19 @@ module hbsr_xbar
       assign r_want[c] = r_cand_valid[c] && r_cand_port[c] == PORT_W'(p);
       assign b_want[c] = b_cand_valid[c] && b_cand_port[c] == PORT_W'(p);
     end
+
+    // a skid commits a beat to this port only after its candidate named the port, which wakes
+    // the data registers in time for the edge after the commit
+    assign port_wake[p] = |{r_want, b_want};
+
+    hbsr_clk_ctrl u_clk_ctrl (
+      .clk     (clk),
+      .rst_n   (rst_n),
+      .test_en (test_en),
+      .wake    (port_wake[p]),
+      .enable  (port_enable[p]),
+      .gclk    (port_clk[p])
+    );
 
     hbsr_xbar_arb #(
       .N (CHANNELS)
@@ -504,7 +584,7 @@ module hbsr_xbar
       end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge port_clk[p]) begin
       if (r_any) begin
         {r_idx[p], r_data[p], r_resp[p], r_last[p]} <= r_pick;
       end
@@ -514,8 +594,12 @@ module hbsr_xbar
     end
   end
 
-  // w_valid repeats what the pull pipeline knows, and reads push no w order
+  assign mon_lock_wait = |{ar_lock_waiting, aw_lock_waiting};
+  assign mon_aw_wait = |aw_waiting;
+
+  // w_valid repeats what the pull pipeline knows, reads push no w order, and the data registers
+  // toward a port need no enable of their own
   logic unused_inputs;
-  assign unused_inputs = &{1'b0, w_valid, ar_load, ar_load_port, ar_load_len, ar_load_lock, aw_lock_waiting};
+  assign unused_inputs = &{1'b0, w_valid, ar_load, ar_load_port, ar_load_len, ar_load_lock, port_enable};
 
 endmodule

@@ -2,6 +2,8 @@ module hbsr_xbar_issue
   import hbsr_pkg::*;
 (
   input  logic                          clk,
+  input  logic                          gclk,
+  input  logic                          enable,
   input  logic                          rst_n,
 
   // pieces from the ports, already decoded for this channel
@@ -21,6 +23,8 @@ module hbsr_xbar_issue
   input  logic                          allow_plain,
   input  logic                          allow_lock,
   output logic                          lock_waiting,
+  output logic                          waiting,
+  output logic                          busy,
 
   // grant of this cycle
   output logic [PORTS-1:0]              grant,
@@ -89,19 +93,22 @@ module hbsr_xbar_issue
   end
 
   assign lock_waiting = |(head_valid & head_lock);
+  assign waiting = |head_valid;
+  assign busy = out_valid | out_new;
 
   // round robin over the ports
   hbsr_xbar_arb #(
     .N (PORTS)
   ) u_arb (
-    .clk     (clk),
+    .clk     (gclk),
     .rst_n   (rst_n),
     .req     (eligible),
     .advance (load),
     .grant   (arb_grant)
   );
 
-  assign load = (|eligible) & (!out_valid | out_ready);
+  // the buffers run free, so a grant pops one only at an edge that reaches the gated side
+  assign load = (|eligible) & (!out_valid | out_ready) & enable;
   assign grant = arb_grant & {PORTS{load}};
 
   // one and-or level over the entries of every port
@@ -128,7 +135,7 @@ module hbsr_xbar_issue
   assign load_lock = pick_lock;
 
   // output register
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
       out_new <= 1'b0;
@@ -138,7 +145,7 @@ module hbsr_xbar_issue
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     if (load) begin
       out_id <= {load_port, pick_idx};
       out_axid <= pick_axid;

@@ -20,7 +20,8 @@ module hbsr_xbar_rsp
 
   // head on its way west, with its port select
   output logic [PORTS-1:0]   select,
-  output logic [W-1:0]       head_data
+  output logic [W-1:0]       head_data,
+  output logic               busy
 );
 
   logic              head_valid;
@@ -38,6 +39,7 @@ module hbsr_xbar_rsp
 
   // a committed head leaves at the next edge, so its slot counts as free
   assign push = in_valid & in_ready;
+  assign busy = head_valid | tail_valid | commit | (|select);
   assign cand_valid = commit ? tail_valid : head_valid;
   assign cand_port = commit ? tail_port : head_port;
 

@@ -33,7 +33,8 @@ module hbsr_xbar_wch
   output logic [DATA_W-1:0]            m_wdata,
   output logic [STRB_W-1:0]            m_wstrb,
   output logic                         m_wlast,
-  input  logic                         m_wready
+  input  logic                         m_wready,
+  output logic                         busy
 );
 
   // the beat of a pull decided in cycle d is sampled at edge d + 6
@@ -77,6 +78,8 @@ module hbsr_xbar_wch
   logic [USED_W-1:0]                  used;
   logic                               depart;
   logic                               pull_ok;
+
+  assign busy = (order_count != '0) | (used != '0) | (|pipe_valid) | (|pipe_select) | m_wvalid;
 
   // order fifo head
   assign order_space = order_count != (OPTR_W + 1)'(ORDER_DEPTH);

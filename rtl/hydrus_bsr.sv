@@ -507,6 +507,8 @@ module hydrus_bsr
   logic                                 mon_result_valid;
   logic [CHAN_W-1:0]                    mon_result_chan;
   logic                                 mon_result_pass;
+  logic                                 mon_lock_wait;
+  logic                                 mon_aw_wait;
 
   // reset synchronizers of the spine; every partition has its own
   hbsr_rst_sync u_noc_rst_sync (
@@ -1106,6 +1108,7 @@ module hydrus_bsr
   hbsr_xbar u_xbar (
     .clk              (noc_clk),
     .rst_n            (noc_rst_sync_n),
+    .test_en          (scan_en),
     .cfg_valid        (cfg_valid),
     .ar_valid         (ar_valid),
     .ar_chan          (ar_chan),
@@ -1191,14 +1194,20 @@ module hydrus_bsr
     .mon_aw_len       (mon_aw_len),
     .mon_result_valid (mon_result_valid),
     .mon_result_chan  (mon_result_chan),
-    .mon_result_pass  (mon_result_pass)
+    .mon_result_pass  (mon_result_pass),
+    .mon_lock_wait    (mon_lock_wait),
+    .mon_aw_wait      (mon_aw_wait)
   );
 
   // exclusive monitor
   hbsr_excl_mon u_excl_mon (
     .clk          (noc_clk),
     .rst_n        (noc_rst_sync_n),
+    .test_en      (scan_en),
     .cfg_granule  (cfg_granule),
+    .cfg_drain    (cfg_drain),
+    .lock_wait    (mon_lock_wait),
+    .aw_wait      (mon_aw_wait),
     .ar_new       (mon_ar_new),
     .ar_lock      (mon_ar_lock),
     .ar_axid      (mon_ar_axid),
