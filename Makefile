@@ -11,6 +11,7 @@ include scripts/ir.mk
 include scripts/power.mk
 include scripts/drc.mk
 include flow/views.mk
+include tests/excl_mon_gate/excl_mon_gate.mk
 
 SLOW_LIBS = $(addprefix $(FLOW_HOME)/platforms/asap7/lib/NLDM/, \
   asap7sc7p5t_AO_LVT_SS_nldm_211120.lib.gz asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz \

@@ -40,6 +40,10 @@ step "hbsr_port design, bench, coverage and mutants" \
 step "hydrus_bsr design, bench, coverage and mutants" \
   signoff_step build/signoff/hydrus_bsr.ci signoff/hydrus_bsr.toml --only lock,design,bench,coverage,mutants
 
+# the monitor's clock gate against an ungated copy, and the bad inputs it must fail
+step "monitor clock gate against an ungated monitor" make excl-mon-gate
+step "monitor gate check fails its bad inputs" make excl-mon-gate-selftest
+
 # flow through placement, with its own gates on constraints, macros and supplies
 step "hbsr_port synthesis" make synth-port
 step "hbsr_port equivalence of the synthesized netlist" make eq-port
