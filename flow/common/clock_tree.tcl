@@ -236,11 +236,12 @@ proc pin_latency {pin corner} {
   expr {($early + $late) / 2}
 }
 
-# Delay cells go in front of each block's clock pin while one brings the
-# block's registers (pin latency plus the block's own mean latency) nearer to
-# the mean latency of the top's registers at the given corner. A block that
-# ends further than the limit from that mean, early or late, stops the flow.
-proc balance_blocks {block clock pin_name block_latency corner buffer limit} {
+# Delay cells go in front of each block's clock pin while one, in the size
+# among those given that lands nearest, brings the block's registers (pin
+# latency plus the block's own mean latency) nearer to the mean latency of
+# the top's registers at the given corner. A block that ends further than
+# the limit from that mean, early or late, stops the flow.
+proc balance_blocks {block clock pin_name block_latency corner buffers limit} {
   set micron [$block getDbUnitsPerMicron]
   estimate_parasitics -placement
   set registers [dict get [clock_sink_arrivals $clock] $corner]
@@ -256,20 +257,31 @@ proc balance_blocks {block clock pin_name block_latency corner buffer limit} {
     estimate_parasitics -placement
     set reached [expr {[pin_latency $pin $corner] + $block_latency}]
     while {$reached < $target && $added < 12} {
-      insert_buffer -buffer_cell $buffer -load_pins [list $pin] \
+      insert_buffer -buffer_cell [lindex $buffers 0] -load_pins [list $pin] \
         -location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]] \
         -buffer_name clkbuf_balance_$name -net_name clknet_balance_$name
-      estimate_parasitics -placement
-      set trial [expr {[pin_latency $pin $corner] + $block_latency}]
-      if {abs($trial - $target) >= $target - $reached} {
-        set cell [[[[$inst findITerm $pin_name] getNet] getFirstOutput] getInst]
-        if {![string match clkbuf_balance_* [$cell getName]]} {
-          error "the cell in front of $pin is [$cell getName], not a delay cell"
+      set cell [[[[$inst findITerm $pin_name] getNet] getFirstOutput] getInst]
+      if {![string match clkbuf_balance_* [$cell getName]]} {
+        error "the cell in front of $pin is [$cell getName], not a delay cell"
+      }
+
+      # the size that lands nearest the mean
+      set best ""
+      foreach size $buffers {
+        replace_cell $cell $size
+        estimate_parasitics -placement
+        set trial [expr {[pin_latency $pin $corner] + $block_latency}]
+        if {$best eq "" || abs($trial - $target) < abs($best_trial - $target)} {
+          set best $size
+          set best_trial $trial
         }
+      }
+      if {abs($best_trial - $target) >= $target - $reached} {
         remove_buffers [list [$cell getName]]
         break
       }
-      set reached $trial
+      replace_cell $cell $best
+      set reached $best_trial
       incr added
     }
     puts [format "clock: %s gets %d delay cells, its registers at %.1f against the top's %.1f" $name $added $reached $target]

@@ -5,6 +5,76 @@ source $flow/common/corners.tcl
 source $flow/common/checks.tcl
 source $flow/common/clock_tree.tcl
 
+# Each gate of a slice and its enable register go side by side at the mean
+# location of the registers behind the gate, through the clock gates that
+# synthesis added, before the tree is built.
+proc gate_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set out [$inst findITerm GCLK]
+    if {$out eq "NULL"} {
+      set out [$inst findITerm Y]
+      if {$out ne "NULL" && ![string match BUF* [[$inst getMaster] getName]]} {
+        set out "NULL"
+      }
+    }
+    if {$out ne "NULL" && [$out getNet] ne "NULL"} {
+      lappend sinks {*}[gate_sinks [$out getNet]]
+    } elseif {[$inst findITerm QN] ne "NULL" || [$inst findITerm Q] ne "NULL"} {
+      lappend sinks $inst
+    }
+  }
+  return $sinks
+}
+
+proc place_gates_at_registers {block gates} {
+  set micron [$block getDbUnitsPerMicron]
+  foreach pair $gates {
+    lassign $pair gate register
+    set sinks [gate_sinks [[[$block findInst $gate] findITerm GCLK] getNet]]
+    if {![llength $sinks]} {
+      error "no registers behind $gate"
+    }
+    set sum_x 0
+    set sum_y 0
+    foreach inst $sinks {
+      lassign [inst_center $inst] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set x [expr {$sum_x / [llength $sinks]}]
+    set y [expr {$sum_y / [llength $sinks]}]
+    puts [format "clock: %s and its enable register at (%.1f, %.1f) um, the mean of %d registers" $gate \
+      [expr {double($x) / $micron}] [expr {double($y) / $micron}] [llength $sinks]]
+    place_root $block $x $y [list $gate $register]
+  }
+}
+
+# gate and enable register of each slice, found by the gate's instance name
+proc slice_gates {block gate_suffix register_suffix} {
+  set names [lmap inst [$block getInsts] {$inst getName}]
+  set gates {}
+  foreach gate [lsearch -all -inline -glob $names *$gate_suffix] {
+    set prefix [string range $gate 0 end-[string length $gate_suffix]]
+    set found {}
+    foreach name $names {
+      if {[string equal -length [string length $prefix] $prefix $name]
+          && [string match $register_suffix [string range $name [string length $prefix] end]]} {
+        lappend found $name
+      }
+    }
+    if {[llength $found] != 1} {
+      error "the gate $gate has [llength $found] enable registers"
+    }
+    lappend gates [list $gate [lindex $found 0]]
+  }
+  return $gates
+}
+
 read_db $out/placed.odb
 set_mode layout
 read_sdc_strict $::env(SDC)
@@ -22,6 +92,14 @@ keep_port_buffers
 buffer_ports -buffer_cell $port_buffer
 detailed_placement
 
+# gates of the crossbar's slices and the monitor, each with its enable register
+set gates [slice_gates [ord::get_db_block] $slice_gate_cell $slice_enable_register]
+if {[llength $gates] != $slice_gate_count} {
+  error "[llength $gates] slice gates found, not $slice_gate_count"
+}
+place_gates_at_registers [ord::get_db_block] $gates
+detailed_placement
+
 # register tree
 # With the partitions on the net the tree builder took them on a tree of its
 # own from the middle of the die, 220 to 245 ps to their pins, and balanced
@@ -30,6 +108,9 @@ set partitions [detach_macro_clocks [ord::get_db_block] noc_clk]
 build_clock_tree $clock_max_slew $clock_max_skew $clock_buffers $clock_root_buffer $clock_tree_buffers \
   $clock_cluster_size $clock_cluster_diameter
 set_propagated_clock [all_clocks]
+foreach pair $gates {
+  clock_beside [ord::get_db_block] {*}[lreverse $pair]
+}
 
 # trunk to the partitions, and the two levels' registers onto one mean
 set ::clock_tree_built 1
@@ -40,7 +121,7 @@ set columns [lmap north $north_row south $south_row { list $north $south }]
 set tree_input [build_trunk [ord::get_db_block] noc_clk $partitions $columns $clock_root_buffer $trunk_cells]
 size_trunk_columns [ord::get_db_block] $balance_corner $trunk_column_sizes $clock_max_slew
 balance_tree_root [ord::get_db_block] noc_clk noc_clk $partition_latency $balance_corner $root_delay_sizes $tree_input
-balance_blocks [ord::get_db_block] noc_clk noc_clk $partition_latency $balance_corner $balance_buffer $balance_limit
+balance_blocks [ord::get_db_block] noc_clk noc_clk $partition_latency $balance_corner $balance_buffers $balance_limit
 source $flow/common/netlist_edits.tcl
 source $flow/common/scan_leaf_order.tcl
 scan_order_by_leaf [ord::get_db_block] $scan_chains $scan_chain_head

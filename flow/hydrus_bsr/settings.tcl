@@ -92,6 +92,11 @@ set place_density 0.60
 set routing_adjustment 0.25
 
 # clock tree
+# Eleven gates stop the crossbar's slices and the monitor. Each stands with its
+# enable register at the mean location of the registers behind it.
+set slice_gate_cell u_clk_ctrl.u_gate.u_icg
+set slice_enable_register {u_clk_ctrl.enable$*}
+set slice_gate_count 11
 set clock_wire_layer M5
 set clock_max_slew 65
 set clock_max_skew 30
@@ -104,7 +109,7 @@ set trunk_cells {BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set trunk_column_sizes {BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set root_delay_sizes {BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
 set balance_corner slow
-set balance_buffer BUFx4_ASAP7_75t_L
+set balance_buffers {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
 # the partition's minimum input delays assume the top's registers at most 15 ps ahead of its mean
 set balance_limit 15
 set port_buffers_kept 1
