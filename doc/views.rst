@@ -29,8 +29,8 @@ The views of both levels, the partition ``hbsr_port`` and the top ``hydrus_bsr``
      - ``<level>_<corner>.lib`` (``func``) and ``<level>_shift_<corner>.lib``, each with the mean arrival of every clock beside it (``.clocks``)
      - SS, TT, FF
      - ``func``, ``shift``
-     - setup and hold of inputs and the late and early arrival at outputs, at SS and FF in both modes, against flat timing of the routed netlists and SPEF at 16 and 9 partition pins and 21 and 14 top pins (``views-check``)
-     - TT is not compared. The models hold no power or noise data.
+     - setup and hold of inputs and the late and early arrival at outputs for each clock pin, at every corner in both modes, against flat timing of the routed netlists and SPEF at every port but those that the rules below leave out (``views-check``)
+     - The models hold no power or noise data.
    * - netlists
      - ``<level>.v`` without fill, decap and tap cells, ``<level>_physical.v`` with them and with the supply connections
      -
@@ -41,14 +41,14 @@ The views of both levels, the partition ``hbsr_port`` and the top ``hydrus_bsr``
      - ``<level>_<corner>.spef``, a copy of the sign-off run's extraction
      - SS, TT, FF
      -
-     - read by the timing checks at SS and FF
-     - the TT file is read by no check
+     - read by the timing checks at every corner
+     -
    * - constraints
      - ``<level>_<mode>_<corner>.sdc``
      - SS, TT, FF
      - ``func``, ``shift``
-     - slack of every port and every clock at SS and FF equals that of the flow's own constraints on the same netlist and SPEF (``views-check``)
-     - TT is not compared
+     - slack of every port and every clock at every corner equals that of the flow's own constraints on the same netlist and SPEF (``views-check``)
+     -
 
 Each timing model is written in a session of its own with one corner loaded, from the level's constraints without ``set_driving_cell``, so that no driver's delay is counted into the arcs. The level is read flat, as flat timing reads it: the top's model is written from both netlists with each partition's parasitics in its place, not from the partition's model. The mean clock arrival beside each model counts the level's own registers only. The ``shift`` models differ from the ``func`` models at the reset pins only. In ``func`` ``noc_rst_n`` (and at the top ``presetn``) reaches only the first synchronizer stages and has a setup arc alone, while in ``shift`` the synchronizers are bypassed and the pins carry setup and hold arcs to every register. The sign-off run extracts once with the kit's one set of rules, so the three SPEF files of a level hold the same parasitics.
 
@@ -70,11 +70,38 @@ Checks
      - Every pin shape of the LEF lies within a pin shape of its layer in the GDS's top cell and touches drawn metal of that layer. Every label of the top cell lies within a LEF shape of its pin on its layer, and every LEF pin has a label.
      - the partition's LEF with ``s_axi_awvalid`` moved by 1 um, and with ``cfg_drain`` left out
    * - models
-     - At SS and FF, in both modes, each model's setup and hold at the input pins and its late and early arrival at the output pins agree within 2 ps with flat timing of the netlists and SPEF. Each output carries the load that the level's constraints give it in both runs, and the model's delay arcs are derated at 0.95 and 1.05 as the top's constraints derate them.
-     - the partition's SS model given as its FF model, and one output's load moved from 5 fF to 10 fF
+     - At every corner, in both modes, each model's setup and hold at every input and its late and early arrival at every output agree within 2 ps with flat timing of the netlists and SPEF, for each clock pin. An arc found in one run and not in the other fails, as does a port that has neither figures nor a rule that leaves it out, or no pin in the model. Each output carries the load that the level's constraints give it in both runs, and the model's delay arcs are derated at 0.95 and 1.05 as the top's constraints derate them.
+     - the partition's SS model given as its FF model, one output's load moved from 5 fF to 10 fF, and the partition's FF model with the pin ``s_axi_rvalid`` left out
    * - constraints
-     - At SS and FF, in both modes, the worst setup and hold slack at every port and of every clock under the standalone constraints agree within 0.05 ps with those under the flow's own constraints.
+     - At every corner, in both modes, the worst setup and hold slack at every port and of every clock under the standalone constraints agree within 0.05 ps with those under the flow's own constraints.
      - the partition's ``func`` constraints at SS with every ``-reference_pin`` removed
+
+Ports left out of the model check
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The flat run selects the ports itself: every input and output of the level, in each mode and at each corner. A port with no path in flat timing is left out only under one of the rules below, and the run lists each such port under its rule and prints their count. Any other port without a path fails the check. A port left out must have no arc in the model either. Paths that a ``set_max_delay`` bounds at a pin with no clock (the reset synchronizers' bypass multiplexers) are not figures, because no arc of a model can hold them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 40
+
+   * - Rule
+     - Ports
+     - Reason
+   * - clock
+     - every clock's source port (``noc_clk``, and ``pclk`` at the top)
+     - the clock pin is the related pin of the other ports' arcs and has no data arc of its own
+   * - case
+     - inputs that the mode holds with ``set_case_analysis`` (``scan_en``, ``test_mode``)
+     - a constant pin starts no path
+   * - unconnected
+     - inputs whose net reaches no cell pin (``apb_pwdata[31:3]`` at the top)
+     - the bits drive nothing in the netlist, so no path starts there
+   * - constant
+     - outputs that a tie cell drives (``m*_axi_awlen[7:4]``, ``m*_axi_arlen[7:4]`` at the top)
+     - the bits are tied, so no path ends there
+
+The rules leave out 3 of the partition's 935 ports (clock 1, case 2) and 65 of the top's 4,641 (clock 2, case 2, unconnected 29, constant 32), in both modes and at every corner.
 
 Results
 -------
@@ -118,5 +145,43 @@ earlier failure (run V5) and its cause.
      - pass
 
 At the top, every model's late arrival stands at most 1.0 ps after flat timing and its early arrival at most 0.6 ps
-before it, so the models lean to the pessimistic side for setup and for hold at the chip. The TT models and the pins
-outside the check's lists are not compared.
+before it, so the models lean to the pessimistic side for setup and for hold at the chip. Run V7 compared the pins of
+a fixed list at SS and FF only.
+
+Run V8 ran ``make views-check`` and ``make views-check-selftest`` on the models of V7, built from the layouts of
+release 1.1 (P12, T18), with the model check at every port and at TT as described above. The whole check took 146 s
+for both levels on a shared machine, and the selftest 18 s. The pin and constraints checks passed at every corner.
+The model check passed at every corner and mode of the partition and at SS and TT in ``func`` at the top, and failed
+in the other four runs of the top. Each of the six bad inputs of the selftest failed as it must.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 44 32
+
+   * - Level
+     - Mode
+     - Arcs compared at each corner, largest difference (model minus flat)
+     - Result
+   * - ``hbsr_port``
+     - ``func``
+     - 1,863 at 932 ports, 0.53 ps (SS), 0.46 ps (TT), 0.38 ps (FF), all late arrivals
+     - pass
+   * - ``hbsr_port``
+     - ``shift``
+     - 1,864 at 932 ports, 0.53 ps (SS), 0.46 ps (TT), 0.38 ps (FF), all late arrivals
+     - pass
+   * - ``hydrus_bsr``
+     - ``func``
+     - 9,151 at 4,576 ports, 1.14 ps (SS, ``m3_axi_wdata[57]`` late), 0.59 ps (TT), -2.29 ps (FF, ``m0_axi_awready`` setup)
+     - pass at SS and TT, fail at FF
+   * - ``hydrus_bsr``
+     - ``shift``
+     - 9,153 at 4,576 ports, the same differences as ``func``, and a hold arc of ``presetn`` to ``noc_clk`` in the model only
+     - fail at every corner
+
+At FF the top's model gives ``m0_axi_awready`` a setup of -10.82 ps against ``noc_clk``, where flat timing has
+-8.53 ps on the falling edge into ``u_xbar.g_chan[0].u_w.order_count[1]``. The model is optimistic there by 2.29 ps,
+beyond the tolerance, while SS and TT agree to 0.01 ps. In ``shift`` the model holds a hold arc of ``presetn`` against
+``noc_clk`` (325 ps at SS, 257 ps at TT, 220 ps at FF) that the top's constraints set false, so a design above would
+check a hold that the block does not need. Both stay as misses of the model check until the models are written anew.
+Every other arc agrees within 1.14 ps, and the arcs of both clocks of ``presetn`` are compared separately.

@@ -83,33 +83,21 @@ views_timer = mkdir -p $(VIEWS_CHECK_DIR) && FLOW_DIR=$(abspath flow) OUT_DIR=$(
 views_pins = mkdir -p $(VIEWS_CHECK_DIR) && $(PYTHON) flow/views/check_pins.py --lef $(1) --gds $(2) \
   --tech $(PLATFORM_DIR)/KLayout/asap7.lyt > $(3) 2>&1; status=$$?; cat $(3); exit $$status
 
-# Each level's models of each mode against timing of its routed netlist and SPEF at pins of every interface, flat
-# for the partition and with the partition's models at the top, into the same loads. At the top, each column of
-# partitions (u_port0 and u_port3, u_port1 and u_port4, u_port2 and u_port5) has outputs and inputs among the pins.
-MODEL_CHECK_PINS_hbsr_port_func = s_axi_awvalid s_axi_arvalid s_axi_wdata[0] spn_r_valid spn_r_data[64] spn_b_valid \
-  spn_x_pass cfg_granule[0] spn_w_credit[0] spn_ar_credit[1] s_axi_rvalid s_axi_rdata[0] s_axi_awready spn_ar_valid \
-  spn_w_data[0] sts_idle
-MODEL_CHECK_PINS_hbsr_port_shift = scan_in[0] scan_in[3] noc_rst_n s_axi_awvalid spn_r_valid scan_out[0] scan_out[3] \
-  s_axi_rvalid spn_ar_valid
-MODEL_CHECK_PINS_hydrus_bsr_func = s0_axi_awvalid s5_axi_wdata[127] s2_axi_arvalid s1_axi_wvalid s4_axi_araddr[0] \
-  s3_axi_bready m0_axi_rvalid m3_axi_rdata[0] m1_axi_bvalid \
-  s0_axi_rvalid s3_axi_wready s0_axi_bid[0] s1_axi_awready s4_axi_rdata[64] s4_axi_rlast s2_axi_bvalid \
-  s5_axi_rdata[127] s5_axi_arready m0_axi_arvalid m2_axi_wdata[0] m3_axi_rready
-MODEL_CHECK_PINS_hydrus_bsr_shift = scan_in[0] scan_in[4] scan_in[16] scan_in[27] noc_rst_n s1_axi_awvalid \
-  scan_out[0] scan_out[4] scan_out[16] scan_out[27] s0_axi_rvalid s4_axi_rdata[64] s5_axi_arready m0_axi_arvalid
-MODEL_CHECK_CORNERS = SS FF
+# Each level's models of each mode against timing of its routed netlist and SPEF at every port, flat for the
+# partition and with the partition's netlist at the top, into the same loads. The flat run picks the ports and
+# writes the rule of each one it leaves out.
+MODEL_CHECK_CORNERS = SS TT FF
 MODEL_TOLERANCE = 2
 
 # $(call model_check,LEVEL,MODE,CORNER,MODEL,LOG)
 model_check = $(call views_timer,flow/views/check_model_netlist.tcl,$(5).netlist,LEVEL=$(1) MODE=$(2) CORNER=$(3) \
-    VIEWS=$(abspath $(VIEWS_DIR)/$(1)) PARTITION_DIR=$(abspath $(VIEWS_DIR)/hbsr_port) SDC=$(abspath constraints/$(1).sdc) \
-    CHECK_CLOCK=noc_clk CHECK_PINS='$(MODEL_CHECK_PINS_$(1)_$(2))') && \
+    VIEWS=$(abspath $(VIEWS_DIR)/$(1)) PARTITION_DIR=$(abspath $(VIEWS_DIR)/hbsr_port) SDC=$(abspath constraints/$(1).sdc)) && \
   $(call views_timer,flow/views/check_model.tcl,$(5),LEVEL=$(1) MODE=$(2) CORNER=$(3) VIEWS=$(abspath $(VIEWS_DIR)/$(1)) \
-    MODEL=$(abspath $(4)) CHECK_CLOCK=noc_clk CHECK_TOLERANCE=$(MODEL_TOLERANCE))
+    MODEL=$(abspath $(4)) CHECK_TOLERANCE=$(MODEL_TOLERANCE))
 
 # Each level timed from its netlist, SPEF and standalone constraints, against the same with the flow's constraints.
 # They differ only in how the constraints are written, so the slacks must agree to the rounding of the numbers.
-SDC_CHECK_CORNERS = SS FF
+SDC_CHECK_CORNERS = SS TT FF
 SDC_TOLERANCE = 0.05
 
 # $(call sdc_check,LEVEL,MODE,CORNER,STANDALONE SDC,LOG)
@@ -152,8 +140,12 @@ views-check-selftest: views-hbsr_port
 	  > $(VIEWS_BAD)/netlist_other_load.txt
 	@$(call must_fail,model check into another load than the netlist's,$(VIEWS_BAD)/model_other_load.log,MISS model check hbsr_port func FF: s_axi_rdata\[0\] late,\
 	  $(call views_timer,flow/views/check_model.tcl,$(VIEWS_BAD)/model_other_load.check,LEVEL=hbsr_port MODE=func CORNER=FF \
-	    VIEWS=$(abspath $(VIEWS_DIR)/hbsr_port) MODEL=$(abspath $(VIEWS_DIR)/hbsr_port/hbsr_port_FF.lib) CHECK_CLOCK=noc_clk \
+	    VIEWS=$(abspath $(VIEWS_DIR)/hbsr_port) MODEL=$(abspath $(VIEWS_DIR)/hbsr_port/hbsr_port_FF.lib) \
 	    CHECK_TOLERANCE=$(MODEL_TOLERANCE) FIGURES=$(abspath $(VIEWS_BAD)/netlist_other_load.txt)))
+	@awk '/^    pin\("s_axi_rvalid"\) \{$$/ { dropped = 1 } !dropped { print } dropped && /^    \}$$/ { dropped = 0 }' \
+	  $(VIEWS_DIR)/hbsr_port/hbsr_port_FF.lib > $(VIEWS_BAD)/port_dropped.lib
+	@$(call must_fail,model check with one port left out of the model,$(VIEWS_BAD)/port_dropped.log,MISS model check hbsr_port func FF: s_axi_rvalid: no pin in the model,\
+	  $(call model_check,hbsr_port,func,FF,$(VIEWS_BAD)/port_dropped.lib,$(VIEWS_BAD)/port_dropped.check))
 	@sed 's/ -reference_pin \[get_pins {[^}]*}\]//' $(VIEWS_DIR)/hbsr_port/hbsr_port_func_SS.sdc \
 	  > $(VIEWS_BAD)/no_reference_pins.sdc
 	@$(call must_fail,constraints check with the reference pins left out,$(VIEWS_BAD)/no_reference_pins.log,MISS sdc check hbsr_port func SS: s_axi_,\
