@@ -52,6 +52,8 @@ The views of both levels, the partition ``hbsr_port`` and the top ``hydrus_bsr``
 
 Each timing model is written in a session of its own with one corner loaded, from the level's constraints without ``set_driving_cell``, so that no driver's delay is counted into the arcs. The level is read flat, as flat timing reads it: the top's model is written from both netlists with each partition's parasitics in its place, not from the partition's model. The mean clock arrival beside each model counts the level's own registers only. The ``shift`` models differ from the ``func`` models at the reset pins only. In ``func`` ``noc_rst_n`` (and at the top ``presetn``) reaches only the first synchronizer stages and has a setup arc alone, while in ``shift`` the synchronizers are bypassed and the pins carry setup and hold arcs to every register. The sign-off run extracts once with the kit's one set of rules, so the three SPEF files of a level hold the same parasitics.
 
+The router leaves path exceptions with ``-to`` or ``-through`` out of a model, so it can give an input a check against a clock that the constraints set false. Such arcs are removed once the model is written. Every setup, recovery, hold and removal arc of an input that an exception with ``-to`` or ``-through`` names is kept only where flat timing in the same session finds a path from that input to the arc's clock on the same side (late for setup and recovery, early for hold and removal). The log of the session lists each arc removed, and the session fails if the model cannot be read or an arc to remove is not found in it. The rest of the model is left as the router wrote it. With the current constraints this removes one arc, the hold of ``presetn`` against ``noc_clk`` in the top's ``shift`` models. The top's constraints set it false because ``presetn`` reaches the ``noc_clk`` synchronizer asynchronously, and without the removal the model would ask the level above for about 374 ps of hold at SS that the block does not need.
+
 The constraints are written out as the timer holds them once the mode's constraints are read, with plain numbers, in ps and fF. The sign-off command's port budgets count from the mean clock arrival at the registers, which the constraints express with ``-reference_pin`` on the register nearest that mean. That register differs from corner to corner, as it does in sign-off, which reads one corner a run, so each corner has its own file. Lib cells are named without their library.
 
 Checks
