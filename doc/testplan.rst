@@ -178,6 +178,23 @@ under test starts at an offset counted from a fixed pclk edge after the aligning
 pclk cycles (170 offsets) or every pclk offset over 16 (17 offsets). The span holds more than two rounds, so every
 cycle of a round is met even where a round's noc_clk cycles shift by one against pclk.
 
+Monitor clock gate
+------------------
+
+The exclusive monitor's gate is invisible at the ports whenever it works, so a bench of its own
+(``tests/excl_mon_gate/excl_mon_gate_tb.sv``, ``make excl-mon-gate``) drives a gated and an ungated copy of
+``hbsr_excl_mon`` (``test_en`` held at 1) with the same random stimulus and compares every output in every cycle. The
+stimulus obeys what the crossbar guarantees and nothing more: every grant waits at least one edge in a request
+buffer, which raises ``aw_wait`` or ``lock_wait`` before it, a channel grants an exclusive access only in its slot,
+and the granule changes only inside a drain with no grant. Hot 256 B blocks, directed sequences (an exclusive read,
+a sleep, a drain that moves the block to another channel, a write over it, then the exclusive write) and random
+resets make the rare cases frequent. Four seeds of 500,000 cycles each give about 78,000 exclusive grants and
+20,000 writes over a reservation, with the gated copy clocked in about 75% of cycles. ``make excl-mon-gate-selftest``
+shows that a write granted without its waiting flag, and a monitor without the drain term in its wake, both differ
+from the ungated copy. Removing one stage flag at a time from the wake term (by hand, not in the targets) was not
+caught for the flags of stages 2 and 3 and the result registers; those terms were not shown to be needed, and no
+proof covers them.
+
 Not covered
 -----------
 
@@ -194,5 +211,10 @@ Not covered
      - No port shows it, because the write tracker stays busy until the piece's B, long after the credit returns.
    * - RTL from a random start state
      - No run sets the start state. The gate-level runs of the sign-off command cover it.
+   * - the top's slice gates closed in idle cycles, and the wake cycles of the specification (Crossbar and monitor
+       clock gates)
+     - No port shows a closed gate. The idle run's power shows only the sum over its window, and a piece into a
+       sleeping channel reaches its channel port one cycle later, which the idle run prints but does not check
+       (AR acceptance to the channel port in 10 edges with the partition awake, 9 before the top's gates).
    * - scan shift and ``test_mode``
      - Outside this bench. The scan shift simulation covers the chains.

@@ -240,12 +240,14 @@ proc pin_latency {pin corner} {
 # among those given that lands nearest, brings the block's registers (pin
 # latency plus the block's own mean latency) nearer to the mean latency of
 # the top's registers at the given corner. A block that ends further than
-# the limit from that mean, early or late, stops the flow.
-proc balance_blocks {block clock pin_name block_latency corner buffers limit} {
+# the limit from that mean, early or late, stops the flow. The aim may lie an
+# offset after the mean.
+proc balance_blocks {block clock pin_name block_latency corner buffers limit {offset 0}} {
   set micron [$block getDbUnitsPerMicron]
   estimate_parasitics -placement
   set registers [dict get [clock_sink_arrivals $clock] $corner]
-  set target [expr {[tcl::mathop::+ {*}[dict values $registers]] / [dict size $registers]}]
+  set mean [expr {[tcl::mathop::+ {*}[dict values $registers]] / [dict size $registers]}]
+  set target [expr {$mean + $offset}]
   foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock] || [$inst findITerm $pin_name] eq "NULL"} {
       continue
@@ -284,9 +286,10 @@ proc balance_blocks {block clock pin_name block_latency corner buffers limit} {
       set reached $best_trial
       incr added
     }
-    puts [format "clock: %s gets %d delay cells, its registers at %.1f against the top's %.1f" $name $added $reached $target]
-    if {abs($reached - $target) > $limit} {
-      error [format "the registers of %s end %.1f ps from the top's mean, more than %.0f" $name [expr {$reached - $target}] $limit]
+    puts [format "clock: %s gets %d delay cells, its registers at %.1f against the top's %.1f and the aim %.1f" \
+      $name $added $reached $mean $target]
+    if {abs($reached - $mean) > $limit} {
+      error [format "the registers of %s end %.1f ps from the top's mean, more than %.0f" $name [expr {$reached - $mean}] $limit]
     }
   }
 }

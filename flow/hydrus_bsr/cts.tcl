@@ -75,6 +75,35 @@ proc slice_gates {block gate_suffix register_suffix} {
   return $gates
 }
 
+# The tree builder hung the gates together on one net of its upper levels,
+# whose wire reached the monitor's gate 80 um from its driver, and the slew at
+# that gate and its enable register was 66 ps at TT by sign-off's extraction.
+# A gate further than the limit from its driver gets a buffer of its own
+# beside it, on the same net, for itself and its enable register. Taking the
+# buffer from the net above instead loaded that net with the far wire and
+# brought every register 25 ps later.
+proc gate_buffers {block gates limit buffer} {
+  set micron [$block getDbUnitsPerMicron]
+  foreach pair $gates {
+    lassign $pair gate register
+    set gate_inst [$block findInst $gate]
+    set net [[$gate_inst findITerm CLK] getNet]
+    set driver [[$net getFirstOutput] getInst]
+    lassign [inst_center $gate_inst] x y
+    lassign [inst_center $driver] dx dy
+    set distance [expr {double(abs($x - $dx) + abs($y - $dy)) / $micron}]
+    if {$distance <= $limit} {
+      continue
+    }
+    set label [string map {. _ / _ \\ {} [ _ ] _} $gate]
+    insert_buffer -buffer_cell $buffer -load_pins [list $gate/CLK $register/CLK] \
+      -location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]] \
+      -buffer_name clkbuf_gate_$label -net_name clknet_gate_$label
+    puts [format "clock: %s and its enable register on a %s of their own on %s, %.1f um from %s" $gate \
+      $buffer [$net getName] $distance [$driver getName]]
+  }
+}
+
 read_db $out/placed.odb
 set_mode layout
 read_sdc_strict $::env(SDC)
@@ -98,6 +127,21 @@ if {[llength $gates] != $slice_gate_count} {
   error "[llength $gates] slice gates found, not $slice_gate_count"
 }
 place_gates_at_registers [ord::get_db_block] $gates
+
+# The tree builder drove each gated tree from a BUFx24 right at the gate, and
+# the weak gate took 55 ps into it at SS but 24 ps at FF, so at FF the top's
+# registers came 40 ps further ahead of the partitions than at SS, and hold
+# repair padded the partitions' inputs at the cost of their setup. A small
+# buffer behind each gate takes that load.
+foreach pair $gates {
+  set gate [[ord::get_db_block] findInst [lindex $pair 0]]
+  set label [string map {. _ / _ \\ {} [ _ ] _} [lindex $pair 0]]
+  lassign [inst_center $gate] x y
+  set micron [[ord::get_db_block] getDbUnitsPerMicron]
+  insert_buffer -buffer_cell $gate_output_buffer -net [[[$gate findITerm GCLK] getNet] getName] \
+    -location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]] \
+    -buffer_name clkbuf_gate_out_$label -net_name clknet_gate_out_$label
+}
 detailed_placement
 
 # register tree
@@ -111,6 +155,7 @@ set_propagated_clock [all_clocks]
 foreach pair $gates {
   clock_beside [ord::get_db_block] {*}[lreverse $pair]
 }
+gate_buffers [ord::get_db_block] $gates $gate_wire_limit $gate_buffer
 
 # trunk to the partitions, and the two levels' registers onto one mean
 set ::clock_tree_built 1
@@ -121,7 +166,7 @@ set columns [lmap north $north_row south $south_row { list $north $south }]
 set tree_input [build_trunk [ord::get_db_block] noc_clk $partitions $columns $clock_root_buffer $trunk_cells]
 size_trunk_columns [ord::get_db_block] $balance_corner $trunk_column_sizes $clock_max_slew
 balance_tree_root [ord::get_db_block] noc_clk noc_clk $partition_latency $balance_corner $root_delay_sizes $tree_input
-balance_blocks [ord::get_db_block] noc_clk noc_clk $partition_latency $balance_corner $balance_buffers $balance_limit
+balance_blocks [ord::get_db_block] noc_clk noc_clk $partition_latency $balance_corner $balance_buffers $balance_limit $balance_offset
 source $flow/common/netlist_edits.tcl
 source $flow/common/scan_leaf_order.tcl
 scan_order_by_leaf [ord::get_db_block] $scan_chains $scan_chain_head

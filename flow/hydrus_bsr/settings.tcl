@@ -97,6 +97,9 @@ set routing_adjustment 0.25
 set slice_gate_cell u_clk_ctrl.u_gate.u_icg
 set slice_enable_register {u_clk_ctrl.enable$*}
 set slice_gate_count 11
+set gate_wire_limit 60
+set gate_buffer BUFx4_ASAP7_75t_L
+set gate_output_buffer BUFx4_ASAP7_75t_L
 set clock_wire_layer M5
 set clock_max_slew 65
 set clock_max_skew 30
@@ -112,14 +115,17 @@ set balance_corner slow
 set balance_buffers {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
 # the partition's minimum input delays assume the top's registers at most 15 ps ahead of its mean
 set balance_limit 15
+# An aim after the top's mean helped some partitions' inputs at SS and cost
+# others their hold at FF, so the partitions aim at the mean.
+set balance_offset 0
 set port_buffers_kept 1
 set port_buffer BUFx2_ASAP7_75t_L
 
 # timing repair
-set setup_margin 10
+set setup_margin 14
 set hold_margin 6
 set other_modes {shift hydrus_bsr_shift.sdc}
-set eco_setup_margin 10
+set eco_setup_margin 14
 
 # routing
 # M1 is left to pin access, since signal wires on M1 over a cell's own V0 broke V0.M1.AUX.3
