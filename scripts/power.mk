@@ -105,8 +105,14 @@ POWER_REPORT_DIR ?= runs/power
 POWER_RUN ?=
 power_sim_version = $(shell $(SIM) --version)
 
-# $(call power_report,POWER FOLDER,OUT,RUN NAME)
+# power by class of an earlier release for the before-and-after tables, none with POWER_BEFORE empty
+POWER_BEFORE ?= runs/power/classes_1.1.txt
+POWER_BEFORE_NAME ?= 1.1
+power_before = $(if $(strip $(1)),--before '$(strip $(1))' --before-name '$(POWER_BEFORE_NAME)')
+
+# $(call power_report,POWER FOLDER,OUT,RUN NAME[,BEFORE FILE])
 power_report = $(PYTHON) scripts/power_report.py --power-dir $(1) --out $(2) --run '$(3)' \
+  $(call power_before,$(or $(4),$(POWER_BEFORE))) \
   $(foreach run,$(POWER_RUNS),--bench '$(run)=$(call power_args,$(run))') \
   --simulator '$(wordlist 2,$(words $(power_sim_version)),$(power_sim_version))' \
   --partition-netlist $(PORT_SIGNOFF)/layout/final.v --top-netlist $(TOP_SIGNOFF)/layout/final.v \
@@ -116,9 +122,11 @@ power_report = $(PYTHON) scripts/power_report.py --power-dir $(1) --out $(2) --r
 power-reports: $(POWER_RUNS:%=$(POWER_DIR)/%.summary)
 	@$(call power_report,$(POWER_DIR),$(POWER_REPORT_DIR),$(POWER_RUN))
 
-# the same inputs with one partition's idle power garbled, and without the idle bench log
+# the same inputs with one partition's idle power garbled, without the idle bench log, and against
+# a before-file whose full-load data logic at the top is 1 mW more than its standard-cell row allows
 POWER_GARBLED = $(POWER_DIR)/garbled_idle
 POWER_NO_LOG = $(POWER_DIR)/no_idle_log
+POWER_BEFORE_GARBLED = $(POWER_DIR)/garbled_before
 power_report_inputs = rm -rf $(1) && mkdir -p $(1) && for run in $(POWER_RUNS); do \
   for file in summary window bench.log start.log end.log start.saif end.saif; do \
     ln -s $(abspath $(POWER_DIR))/$$run.$$file $(1)/$$run.$$file; done; done
@@ -136,6 +144,14 @@ power-reports-selftest: $(POWER_RUNS:%=$(POWER_DIR)/%.summary)
 	@$(call must_fail,power reports without the idle bench log,$(POWER_NO_LOG).log,MISS power report: .*idle.bench.log: No such,\
 	  $(call power_report,$(POWER_NO_LOG),$(POWER_NO_LOG)/reports,selftest))
 	@$(call power_report_none,$(POWER_NO_LOG))
+	@[ -f '$(POWER_BEFORE)' ] || { echo "MISS power reports selftest: no before-file to garble in POWER_BEFORE ('$(POWER_BEFORE)')"; exit 1; }
+	@$(call power_report_inputs,$(POWER_BEFORE_GARBLED))
+	@awk -F '  +' -v OFS='  ' '$$1 == "full" && $$2 == "top" && $$3 == "data logic" { $$5 += 1; $$8 += 1 } { print }' \
+	  $(POWER_BEFORE) > $(POWER_BEFORE_GARBLED)/classes.txt
+	@! cmp -s $(POWER_BEFORE) $(POWER_BEFORE_GARBLED)/classes.txt || { echo "no full-load data logic row in $(POWER_BEFORE)"; exit 1; }
+	@$(call must_fail,power reports against a garbled before-file,$(POWER_BEFORE_GARBLED).log,MISS power report: .*classes.txt: the classes of the full,\
+	  $(call power_report,$(POWER_BEFORE_GARBLED),$(POWER_BEFORE_GARBLED)/reports,selftest,$(POWER_BEFORE_GARBLED)/classes.txt))
+	@$(call power_report_none,$(POWER_BEFORE_GARBLED))
 
 # power by class and unit, from the window activity and summaries of make power
 POWER_COMMIT ?= $(shell git rev-parse --short HEAD)
@@ -148,12 +164,24 @@ power_breakdown = mkdir -p $(dir $(2)) && $(POWER_ENV) POWER_WORKLOAD=$(1) POWER
 
 .PHONY: power-breakdown power-breakdown-selftest
 
+power_breakdown_tables = $(foreach run,$(POWER_RUNS),--$(run) $(POWER_DIR)/$(run).breakdown.txt) \
+  --run '$(POWER_RUN)' --commit '$(POWER_COMMIT)'
+
 power-breakdown:
 	@for run in $(POWER_RUNS); do \
 	  $(call power_breakdown,$$run,$(POWER_DIR)/$$run.breakdown,$(POWER_DIR)/$$run.saif); \
 	done
-	@$(PYTHON) scripts/power_breakdown.py $(foreach run,$(POWER_RUNS),--$(run) $(POWER_DIR)/$(run).breakdown.txt) \
-	  --run '$(POWER_RUN)' --commit '$(POWER_COMMIT)' --out $(POWER_REPORT_DIR)/power_breakdown.rst
+	@$(PYTHON) scripts/power_breakdown.py $(power_breakdown_tables) --out $(POWER_REPORT_DIR)/power_breakdown.rst \
+	  $(call power_before,$(POWER_BEFORE))
+
+# power by class of a release from the tables of make power-breakdown, kept for later comparisons
+POWER_CLASSES_NAME ?=
+
+.PHONY: power-classes
+
+power-classes:
+	@$(PYTHON) scripts/power_breakdown.py $(power_breakdown_tables) \
+	  --classes $(POWER_REPORT_DIR)/classes_$(POWER_CLASSES_NAME).txt --classes-name '$(POWER_CLASSES_NAME)'
 
 # the full run's activity cut in half, the partition's root clock gate without its output,
 # and a summary whose total is a tenth too high

@@ -7,14 +7,13 @@ import re
 import sys
 
 from power_budget import Unreadable
-from power_report import paragraph, read_lines, table
+from power_report import (CLASS_LEVELS, CLASS_RUNS, CLASSES_HEADER, CLASSES_TITLE, SRAM, STANDARD, TOTALS_HEADER,
+                          before_share, paragraph, read_classes, read_lines, table)
 
-RUNS = [("idle", "Idle"), ("partial", "Partial load"), ("full", "Full load")]
+RUNS = list(CLASS_RUNS)
 SECTIONS = {"by class": "classes", "by unit of the top's own cells": "units", "leakage by threshold flavor": "flavors",
             "notes": "notes"}
 WIDTHS = {"classes": 8, "units": 10, "flavors": 5}
-STANDARD = "standard cells"
-SRAM = "SRAM macros, apart"
 
 
 def number(text, path):
@@ -120,6 +119,64 @@ def summary_table(runs):
     return table(header, rows, [30] + [10] * 6)
 
 
+def against_table(runs, before):
+    name = before["name"]
+    labels = []
+    for levels in [runs["full"]["levels"]] + [before["levels"][run] for run, _ in RUNS]:
+        labels += [label for label in levels["top"] if label not in labels + [STANDARD, SRAM]]
+    sides = [runs[run]["levels"] for run, _ in RUNS] + [before["levels"][run] for run, _ in RUNS]
+    labels = [label for label in labels
+              if any(levels[level].get(label, (0,))[0] for levels in sides for level in CLASS_LEVELS)]
+
+    def row(label):
+        cells = [f"**{label}**" if label == STANDARD else label]
+        for run, _ in RUNS:
+            for level in CLASS_LEVELS:
+                for found in (before["levels"][run][level].get(label), runs[run]["levels"][level].get(label)):
+                    cells.append(f"{found[1][3]:.3f}" if found else "")
+        return cells
+
+    shares = ["share of full load"]
+    for run, _ in RUNS:
+        for level in CLASS_LEVELS:
+            full = runs["full"]["levels"][level][STANDARD][1][3]
+            if full <= 0:
+                raise Unreadable(f"no standard-cell power at full load in the {level}")
+            shares += [f"{100 * before_share(before, run, level):.1f}%",
+                       f"{100 * runs[run]['levels'][level][STANDARD][1][3] / full:.1f}%"]
+    rows = [row(label) for label in labels + [STANDARD]] + [shares, row(SRAM)]
+    header = ["Class (total, mW)"] + [f"{title}, {level}, {when}" for _, title in RUNS for level in CLASS_LEVELS
+                                      for when in (name, "now")]
+    return table(header, rows, [22] + [6] * 12)
+
+
+def classes_text(runs, name, context):
+    """Power by class of each run at the top and over the partitions, for later runs to be set against."""
+    def line(fields, widths):
+        return "  ".join(field.rjust(width) if width > 0 else field.ljust(-width)
+                         for field, width in zip(fields, widths)).rstrip()
+
+    widths = [-8, -10, -32, 6, 9, 9, 9, 9]
+    lines = [CLASSES_TITLE.format(name=name, run=context["run"], commit=context["commit"]), "",
+             line(CLASSES_HEADER, widths)]
+    for run, _ in RUNS:
+        for level in CLASS_LEVELS:
+            for label, (cells, power, _) in runs[run]["levels"][level].items():
+                lines.append(line([run, level, label, str(cells)] + [f"{value:.4f}" for value in power], widths))
+
+    totals_widths = [-8, 10, 15, 10, 11]
+    lines += ["", line(TOTALS_HEADER, totals_widths)]
+    for run, _ in RUNS:
+        levels = runs[run]["levels"]
+        if SRAM not in levels["partitions"]:
+            raise Unreadable(f"no SRAM row in the partitions of the {run} run")
+        top, partitions = (levels[level][STANDARD][1][3] for level in CLASS_LEVELS)
+        sram = levels["partitions"][SRAM][1][3]
+        lines.append(line([run] + [f"{value:.4f}" for value in (top, partitions, top + partitions, sram)],
+                          totals_widths))
+    return "\n".join(lines) + "\n"
+
+
 def render(runs, context):
     lines = ["Power breakdown", "===============", ""]
     lines += paragraph(
@@ -156,6 +213,17 @@ def render(runs, context):
     lines += paragraph("Total power of each class at the top and over the six partitions, in the three runs.")
     lines += summary_table(runs)
 
+    before = context["before"]
+    if before:
+        heading = f"Against release {before['name']}"
+        lines += [heading, "-" * len(heading), ""]
+        lines += paragraph(
+            f"Total power of each class at the top and over the partitions in release {before['name']} (run "
+            f"{before['run']}, commit {before['commit']}), kept in ``{before['path']}`` by ``make power-classes``, "
+            "beside that of this run. The share of full load is that of the level's standard cells in the same "
+            "release, with the SRAM macros left out as in the budgets.")
+        lines += against_table(runs, before)
+
     for run, title in RUNS:
         data = runs[run]
         levels = data["levels"]
@@ -184,23 +252,48 @@ def main():
         parser.add_argument(f"--{run}", required=True, help=f"table of the {run} run")
     parser.add_argument("--run", default="", help="run name of the records")
     parser.add_argument("--commit", default="", help="commit that the build was made from")
-    parser.add_argument("--out", required=True)
+    parser.add_argument("--before", help="power by class of an earlier release, from --classes")
+    parser.add_argument("--before-name", help="name of that release")
+    parser.add_argument("--classes", help="file to keep this run's power by class in, as a release's reference")
+    parser.add_argument("--classes-name", help="name of the release that --classes keeps")
+    parser.add_argument("--out", help="report to write")
     arguments = parser.parse_args()
 
+    texts = {}
     try:
+        if not arguments.out and not arguments.classes:
+            raise Unreadable("neither a report nor a class file to write")
         if not arguments.run.strip() or not arguments.commit.strip():
             raise Unreadable("no run name or commit for the records")
         runs = {run: load(getattr(arguments, run), run) for run, _ in RUNS}
-        text = render(runs, {"run": arguments.run.strip(), "commit": arguments.commit.strip()})
+        context = {"run": arguments.run.strip(), "commit": arguments.commit.strip(), "before": None}
+        if arguments.before is not None or arguments.before_name is not None:
+            if not (arguments.before or "").strip() or not (arguments.before_name or "").strip():
+                raise Unreadable("a before-file needs both --before and --before-name")
+            context["before"] = read_classes(arguments.before, arguments.before_name.strip())
+        if arguments.classes:
+            if not (arguments.classes_name or "").strip():
+                raise Unreadable("no release name for the class file")
+            texts[arguments.classes] = classes_text(runs, arguments.classes_name.strip(), context)
+        if arguments.out:
+            texts[arguments.out] = render(runs, context)
     except Unreadable as error:
         print(f"MISS power breakdown report: {error}")
         return 1
 
-    os.makedirs(os.path.dirname(arguments.out) or ".", exist_ok=True)
-    with open(arguments.out + ".new", "w") as target:
-        target.write(text)
-    os.replace(arguments.out + ".new", arguments.out)
-    print(f"power breakdown report: {arguments.out}")
+    for path, text in texts.items():
+        os.makedirs(os.path.dirname(path) or ".", exist_ok=True)
+        with open(path + ".new", "w") as target:
+            target.write(text)
+        if path == arguments.classes:
+            try:
+                read_classes(path + ".new", arguments.classes_name.strip())
+            except Unreadable as error:
+                os.remove(path + ".new")
+                print(f"MISS power breakdown report: the class file does not read back: {error}")
+                return 1
+        os.replace(path + ".new", path)
+        print(f"power breakdown {'report' if path == arguments.out else 'by class'}: {path}")
     return 0
 
 
