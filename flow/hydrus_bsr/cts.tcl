@@ -127,21 +127,6 @@ if {[llength $gates] != $slice_gate_count} {
   error "[llength $gates] slice gates found, not $slice_gate_count"
 }
 place_gates_at_registers [ord::get_db_block] $gates
-
-# The tree builder drove each gated tree from a BUFx24 right at the gate, and
-# the weak gate took 55 ps into it at SS but 24 ps at FF, so at FF the top's
-# registers came 40 ps further ahead of the partitions than at SS, and hold
-# repair padded the partitions' inputs at the cost of their setup. A small
-# buffer behind each gate takes that load.
-foreach pair $gates {
-  set gate [[ord::get_db_block] findInst [lindex $pair 0]]
-  set label [string map {. _ / _ \\ {} [ _ ] _} [lindex $pair 0]]
-  lassign [inst_center $gate] x y
-  set micron [[ord::get_db_block] getDbUnitsPerMicron]
-  insert_buffer -buffer_cell $gate_output_buffer -net [[[$gate findITerm GCLK] getNet] getName] \
-    -location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]] \
-    -buffer_name clkbuf_gate_out_$label -net_name clknet_gate_out_$label
-}
 detailed_placement
 
 # register tree

@@ -99,7 +99,6 @@ set slice_enable_register {u_clk_ctrl.enable$*}
 set slice_gate_count 11
 set gate_wire_limit 60
 set gate_buffer BUFx4_ASAP7_75t_L
-set gate_output_buffer BUFx4_ASAP7_75t_L
 set clock_wire_layer M5
 set clock_max_slew 65
 set clock_max_skew 30
@@ -122,10 +121,10 @@ set port_buffers_kept 1
 set port_buffer BUFx2_ASAP7_75t_L
 
 # timing repair
-set setup_margin 14
+set setup_margin 10
 set hold_margin 6
 set other_modes {shift hydrus_bsr_shift.sdc}
-set eco_setup_margin 14
+set eco_setup_margin 10
 
 # routing
 # M1 is left to pin access, since signal wires on M1 over a cell's own V0 broke V0.M1.AUX.3
