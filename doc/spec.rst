@@ -301,7 +301,7 @@ The SRAMs' clock pins stay off the tree while it is built, since the tree builde
 
 At the top, the partitions' clock pins are kept off the net while the tree builder builds the register tree, since with them on it the builder took the six pins on a tree of its own from the middle of the die (220 to 245 ps to the pins) and balanced them to their latest register rather than their mean, which left one or two delay cells in front of each pin. The partitions then hang on a trunk of three levels: a BUFx16f beside the clock port, a BUFx24 at the middle of the three partition columns (156.6, 188.3 um), and in each column a buffer midway between its north and south partition, 45 um from each pin. Each column's buffer takes the size that brings its partitions nearest to the latest column, among those that keep the placement's estimate of the slew at their pins within the 65 ps aim. Only BUFx24 does, so the middle column, whose buffer sits beside the middle buffer while the outer ones have 106 um of wire, comes about 17 ps ahead of the outer ones. The register tree's root buffer moves beside the middle buffer and hangs on it, which brought the registers 66 ps earlier than at the place that the builder had chosen for a source at the port. Delay cells go in front of the root while one, in the size among BUFx2 to BUFx6f that brings the top's registers nearest to the partitions' mean, brings them nearer. Without the top's clock gates that took a BUFx4 and a BUFx6f; with them the top's registers come after the partitions and none is taken. A delay cell goes in front of a partition only where it would bring its registers nearer to their aim, and the flow stops if a partition ends more than 15 ps from the top's mean. The tree's upper levels take BUFx16f and BUFx24, which gave a register tree of 7 levels and 308 to 326 ps against 9 levels and 415 to 431 ps with BUFx4 to BUFx12 (the builder's estimates). The top's leaves take the same 32 sinks within 40 um and 65 ps aim, and the tree keeps its own skew within 30 ps, which gave fewer hold cells than no limit. An aim of 58 ps took 876 tree cells instead of 492 and 6,555 hold cells instead of 4,341. In flat timing of the final layouts (run F4) the top's registers arrive at a mean of 386.6 ps at SS and 245.8 ps at FF, and the partitions' registers at 393.1 and 249.0 ps. A clock pin on the east edge at the spine, beside the channel slices, was tried with the earlier tree: the top's registers came at a mean of 500 ps against 471 ps from the west edge, because the farthest partitions' pins set the top's latency, so the pin stays at the west end with the APB and test pins.
 
-The top's eleven slice gates (Crossbar and monitor clock gates) are sinks of its register tree. Before the tree is built, each gate and its enable register are placed side by side at the mean location of the registers behind the gate, found through the clock gates that synthesis added, and after the tree is built the enable register is moved onto the net that clocks its gate. The tree builder builds a tree behind each gate and balances the gated branches against the free-running sinks, so a gate hangs at a leaf of the free-running tree and its registers are reached through three or four more levels. The top's registers then arrived at a mean of 443.0 ps by the tree stage's estimate at SS, against 404.5 ps without the gates. The free-running request buffers are balanced to the gated registers rather than left early, because the paths from the buffers into the gated output registers and back into the buffers' pops carry the grant. Placing the gates beside the register tree's root instead of at their registers gave 453.6 ps, and hanging them two levels higher above a tree built without them left the gated registers 110 to 220 ps after the free-running ones. The builder drove each gated tree from a BUFx24 right behind the gate, and the weak ICGx1 took 55 ps into it at SS but 24 ps at FF. At FF the top's registers then came about 40 ps further ahead of the partitions than at SS, and hold repair padded the partitions' AXI inputs with delay cells that cost them their setup at SS (+6.3 to +11.6 ps at sign-off). A BUFx4 therefore follows each gate before the tree is built, so that the gate drives one small input. The top's registers come later (474.8 ps at the tree stage), but the two corners agree again, and the worst setup slack at sign-off rose to +28.8 ps with hold at +9.6 ps. The builder also hung the gates together on one net of its upper levels, whose wire reached the monitor's gate 80 um from its driver, and sign-off measured 66 ps of slew at TT at the monitor's enable register. A gate more than 60 um from its driver therefore gets a BUFx4 of its own beside it, on the same net, for itself and its enable register. Taking that buffer from the net above instead loaded the upper net with the far wire and brought every register 25 ps later. No delay cell goes in front of the register tree's root. Each partition takes three or four delay cells, each in the size among BUFx2 to BUFx6f that brings its registers nearest to the top's mean (within 2 ps at the tree stage, where BUFx4 alone left the middle column 11 ps early). An aim 10 ps after the mean helped some partitions' inputs at SS and cost others their hold padding, so the aim stays at the mean.
+The top's eleven slice gates (Crossbar and monitor clock gates) are sinks of its register tree. Before the tree is built, each gate and its enable register are placed side by side at the mean location of the registers behind the gate, found through the clock gates that synthesis added, and after the tree is built the enable register is moved onto the net that clocks its gate. The tree builder builds a tree behind each gate and balances the gated branches against the free-running sinks, so a gate hangs at a leaf of the free-running tree and its registers are reached through three or four more levels. The top's registers then arrived at a mean of 443.0 ps by the tree stage's estimate at SS, against 404.5 ps without the gates. The free-running request buffers are balanced to the gated registers rather than left early, because the paths from the buffers into the gated output registers and back into the buffers' pops carry the grant. Placing the gates beside the register tree's root instead of at their registers gave 453.6 ps, and hanging them two levels higher above a tree built without them left the gated registers 110 to 220 ps after the free-running ones. The builder drives each gated tree from a BUFx24 right behind the gate, and the weak ICGx1 takes 55 ps into it at SS but 24 ps at FF. At FF the top's registers therefore come about 40 ps further ahead of the partitions than at SS, and hold repair pads the partitions' AXI inputs with delay cells that cost them setup at SS: the worst setup slack at sign-off is +11.6 ps on those inputs, against +19.2 ps before the gates. A BUFx4 behind each gate brought the corners together again (+28.8 ps setup, +9.6 ps hold) but cost the top about 1 mW at load in deeper trees, which took the two-port power over its 60% budget, so it is not used. The builder also hung the gates together on one net of its upper levels, whose wire reached the monitor's gate 80 um from its driver, and sign-off measured 66 ps of slew at TT at the monitor's enable register. A gate more than 60 um from its driver therefore gets a BUFx4 of its own beside it, on the same net, for itself and its enable register. Taking that buffer from the net above instead loaded the upper net with the far wire and brought every register 25 ps later. No delay cell goes in front of the register tree's root. Each partition takes one or two delay cells, each in the size among BUFx2 to BUFx6f that brings its registers nearest to the top's mean (within 2 ps at the tree stage, where BUFx4 alone left the middle column 11 ps early). An aim 10 ps after the mean helped some partitions' inputs at SS and cost others their hold padding, so the aim stays at the mean.
 
 After the tree is built, each scan chain is stitched again in the same order, with the flops of one clock leaf kept together, and the synchronizers' first stages first as before. A chain still moves from one leaf to another about 340 to 390 times, and the hold of each such shift is repaired like any other path. The enable register, which is clocked about 200 ps ahead of the leaves, needs several delay cells between its QN and the next SI. Hold repair may use the kit's HB delay cells, whose pins sit on the same tracks as the buffers' and which the router reached without violations at both levels.
 
@@ -341,7 +341,7 @@ The top gates its crossbar and its exclusive monitor by their own activity, with
      - the request buffers (one entry per port, channel and direction), each channel's exclusive read waiting flag (``ar_lock_wait_q``), the port arbiters of W pulls, R and B, the AR, AW and W credit pulses, ``r_valid`` and ``b_valid`` toward the partitions, the exclusive slot counter, the enable registers, ``hbsr_regs`` and the reset synchronizers
      - none
 
-The request buffers take the ``spn_ar`` and ``spn_aw`` pieces, which have no back-pressure, so they stay on the free-running clock and are the channel's wake. A buffer hands on its entry only at an edge that reaches the gated logic, since the grant that pops it and loads the credit pulse is qualified by the channel's enable. The exclusive read waiting flag follows the buffers on the free-running clock, so writes are held from the same edge as without gates. The slot counter runs free so that the channels' slots stay in step.
+The request buffers take the ``spn_ar`` and ``spn_aw`` pieces, which have no back-pressure, so they stay on the free-running clock and are the channel's wake. Each buffer's entry sits behind one clock gate of its own (``hbsr_clk_gate`` in ``hbsr_xbar_req``), opened by the push, because with the gates that synthesis adds on about seven bits each, the free-running tree drove about 520 gates of the 48 buffers in every cycle (1.45 mW of the top's 2.63 mW in idle, run W6). A buffer hands on its entry only at an edge that reaches the gated logic, since the grant that pops it and loads the credit pulse is qualified by the channel's enable. The exclusive read waiting flag follows the buffers on the free-running clock, so writes are held from the same edge as without gates. The slot counter runs free so that the channels' slots stay in step.
 
 A channel counts the reads that it has sent and not yet answered with a last beat, in 8 bits as it counts writes until their B (at most 6 x 32 pieces). A last beat lowers the count only when the count is above zero and its ID names a port, because a beat of an ID that was never sent lies outside the interface. The R and B skids are therefore clocked whenever a beat may come, and ``m_rready`` and ``m_bready`` never take a beat past a closed gate. A W beat arrives only for a pull in flight, and ``m_awready``, ``m_arready`` and ``m_wready`` matter only while the output register that they answer is valid. A monitor result arrives only for an exclusive write, which holds ``excl_block`` and an entry of its channel's W order FIFO. Two inputs reach gated registers while their gate may be closed: ``cfg_valid``, which the skids' registered ``in_ready`` follows, and ``cfg_granule``, which the monitor's per-reservation channel follows. A sleeping skid keeps ``in_ready`` low after ``cfg_valid`` rises until its channel first wakes, which is at a grant and so before any R or B can come. The monitor wakes for the whole drain, in which the granule changes.
 

@@ -4,6 +4,7 @@ module hbsr_xbar_issue
   input  logic                          clk,
   input  logic                          gclk,
   input  logic                          enable,
+  input  logic                          test_en,
   input  logic                          rst_n,
 
   // pieces from the ports, already decoded for this channel
@@ -81,6 +82,7 @@ module hbsr_xbar_issue
     ) u_buf (
       .clk       (clk),
       .rst_n     (rst_n),
+      .test_en   (test_en),
       .push      (in_valid[p]),
       .push_data (push_data[p]),
       .pop       (grant[p]),

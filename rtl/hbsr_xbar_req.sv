@@ -3,6 +3,7 @@ module hbsr_xbar_req #(
 ) (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         test_en,
   input  logic         push,
   input  logic [W-1:0] push_data,
   input  logic         pop,
@@ -21,10 +22,20 @@ module hbsr_xbar_req #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (push) begin
-      entry <= push_data;
-    end
+  // The entry has one clock gate of its own, opened by the push. With a gate
+  // for every seven bits, as synthesis would add, the free-running tree drove
+  // about 520 gates at the top in every cycle.
+  logic entry_clk;
+
+  hbsr_clk_gate u_entry_gate (
+    .clk     (clk),
+    .en      (push),
+    .test_en (test_en),
+    .gclk    (entry_clk)
+  );
+
+  always_ff @(posedge entry_clk) begin
+    entry <= push_data;
   end
 
 endmodule
