@@ -251,7 +251,7 @@ The architecture was reviewed against the requirements before design work, by wo
      - Wake terms were given as unregistered logic (the pull request's compares), the placement of eleven gates and their enables was not stated, and the wake paths lose the insertion delay below the gates.
      - medium
      - Every term is an OR of registers or of a compare of a register with a constant. A read count with a registered zero flag was added. The flow places each gate and its enable register at the mean of its registers and clocks the enable beside the gate, and the wake paths are timed at SS with propagated clocks.
-     - T19 (slack at both corners, clocks)
+     - T21 (slack at both corners, clocks); T19 failed the clock check at the monitor's enable register, which the flow then gave a buffer of its own (specification, Clock trees)
    * - G5
      - The read count was not specified, and a last beat of an ID that was never sent could lower it to zero with reads outstanding.
      - medium

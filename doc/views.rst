@@ -187,3 +187,13 @@ beyond the tolerance, while SS and TT agree to 0.01 ps. In ``shift`` the model h
 ``noc_clk`` (325 ps at SS, 257 ps at TT, 220 ps at FF) that the top's constraints set false, so a design above would
 check a hold that the block does not need. Both stay as misses of the model check until the models are written anew.
 Every other arc agrees within 1.14 ps, and the arcs of both clocks of ``presetn`` are compared separately.
+
+Run V10 built and checked the views of the layouts of commit ``c986fb2`` (the partition of P12 and the top of L15,
+with the crossbar and monitor gated, sign-off parasitics of T21), with the shift models' false hold arc left out.
+The pin and constraints checks passed at every corner, and the partition's models passed as in V8. Every top model
+passed at every port but one: the setup that the models ask at ``m3_axi_awready`` against ``noc_clk`` is smaller
+than flat timing's by 11.41 ps at SS, 7.77 ps at TT and 3.04 ps at FF, in both modes, so the models are optimistic
+there. The port's paths end at the clock gates of a request buffer and at the gated output register of channel 3,
+and the cause is not known. ``make views-check`` fails on it, and the integration manual asks the chip for that
+margin on the port. The mean clock arrival at the top's registers in these views is 447.2 ps at SS, 347.9 ps at TT
+and 290.9 ps at FF.

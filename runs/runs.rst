@@ -1045,6 +1045,237 @@ Synthesis runs give cells instead.
      -
      - 15 steps passed, 16 minutes
      - this table
+   * - W5B
+     - dfef583 on P12 and T18
+     - both
+     - power breakdown by class and unit
+     - 
+     - 
+     - 
+     - 
+     - 
+     - top idle 6.912 mW, 64% in clocking 1,718 gates
+     - r17, runs/power
+   * - L9
+     - 66d3559
+     - top
+     - tree stage to final, gates at their registers, delay cells sized
+     - +9.3 (GRT)
+     - 0
+     - 
+     - 
+     - 
+     - top mean 443.0 ps; first try (one delay cell size) -10.3 ps at GRT
+     - r17
+   * - T19
+     - 66d3559
+     - top
+     - whole sign-off of L9, stopped
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 24 checks passed; clocks failed: 66.0 ps slew at TT at 3 pins (limit 60); drc not run
+     - r17
+   * - W6
+     - 66d3559 on P12 and T19
+     - both
+     - workload power
+     - 
+     - 
+     - 
+     - 
+     - 
+     - idle 8.6%, two ports 59.98% of 64.3 mW
+     - r17
+   * - V9
+     - 14f7741 on P12 and T19
+     - both
+     - views, views-check at every port
+     - 
+     - 
+     - 
+     - 
+     - 
+     - top shift models: presetn hold arc without a path; fixed in 8f2d27b, then all pass
+     - doc/views.rst
+   * - X1
+     - 14f7741
+     - top
+     - synthesis gates of up to 96 bits, to global route
+     - -26.9 (GRT)
+     - 
+     - 
+     - 3165
+     - 
+     - 214 gates; 4,256 hold cells at GRT alone; not taken
+     - r17
+   * - X2
+     - 14f7741
+     - partition
+     - one gate per AXI skid entry (joined netlist), to final
+     - +44.6 (flow)
+     - 0
+     - +6.7 (flow)
+     - 
+     - 0
+     - idle 0.485 to 0.247 mW per partition; not taken
+     - r17
+   * - L10
+     - 5ea3d73^
+     - top
+     - far gate buffer from the net above
+     - 
+     - 
+     - 
+     - 
+     - 
+     - top mean 468.5 ps, partitions 2 to 4 delay cells
+     - r17
+   * - L11
+     - 5ea3d73^
+     - top
+     - far gate buffer on its own net (quick sign-off Q1)
+     - +11.6
+     - 0
+     - +10.4
+     - 
+     - 
+     - top mean 445.2 ps
+     - r17
+   * - L12
+     - 5ea3d73^
+     - top
+     - partitions aim 10 ps after the top mean (Q2)
+     - +6.3
+     - 0
+     - +9.0
+     - 
+     - 
+     - 
+     - r17
+   * - L13
+     - 5ea3d73
+     - top
+     - buffer behind each gate, 14 ps setup margin (Q3)
+     - +28.8
+     - 0
+     - +9.6
+     - 
+     - 
+     - W7: two ports 60.6% of 65.3 mW, over the budget
+     - r17
+   * - L14
+     - 37dd659
+     - top
+     - as L11
+     - +11.6
+     - 0
+     - +10.4
+     - 
+     - 
+     - W8: two ports 60.2% of 64.5 mW, over the budget
+     - r17
+   * - C16
+     - c986fb2
+     - both
+     - CI from a clean checkout
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 17 steps passed, 17 minutes
+     - this table
+   * - L15
+     - c986fb2
+     - top
+     - request buffers with a gate each (Q4)
+     - +18.2
+     - 0
+     - +10.1
+     - 
+     - 
+     - top mean 476.7 ps, partitions 3 or 4 delay cells
+     - r17
+   * - W9
+     - c986fb2 on P12 and L15
+     - both
+     - workload power and reports
+     - 
+     - 
+     - 
+     - 
+     - 
+     - idle 7.7%, two ports 59.96% of 64.3 mW
+     - runs/power, r17
+   * - F6
+     - c986fb2 on P12 and L15
+     - both
+     - flat timing
+     - +0.8
+     - 0
+     - +6.1
+     - 
+     - 
+     - SS worst at s3_axi_rdata[4] (partition output behind three hold cells); top mean 454.9 ps, partitions 474.2 ps
+     - r17
+   * - K7
+     - c986fb2 on P12 and L15
+     - both
+     - own checks on the final layouts
+     - 
+     - 
+     - 
+     - 
+     - 
+     - scan +4.3%, SLVT 0%, hold cells 6.3% and 10.0%
+     - README
+   * - T21
+     - c986fb2
+     - top
+     - whole sign-off of L15, --record
+     - +18.2
+     - 0
+     - +10.1
+     - 
+     - 0
+     - 28 checks passed; levels failed on the partition report of P12, which predates the RTL; drop 1.352%, 241.0 mW
+     - README, runs/hydrus_bsr_signoff.txt
+   * - V10
+     - c986fb2 on P12 and L15
+     - both
+     - views, views-check, views-check-selftest
+     - 
+     - 
+     - 
+     - 
+     - 
+     - all pass but the top model at m3_axi_awready (11.41 ps optimistic at SS); top mean arrival 447.2 ps SS
+     - doc/views.rst
+   * - D3
+     - dfef583 on P12
+     - partition
+     - sign-off DRC, seeds 48 to 53
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 36 windows each, none of windows 95, 104, 119, 129
+     - README
+   * - P13
+     - c986fb2
+     - partition
+     - whole sign-off of the layout of P12, --record
+     - +40.0
+     - 0
+     - +6.1
+     - 
+     - 0
+     - SIGNOFF PASS, 28 checks; the same layout and figures as P12 but the bench's, which the top's gates changed
+     - README
 
 Runs T1 to T6 were made from the working tree on top of the commit named, with the change that the record
 describes and that was committed next. T1 used the 70.2 um spine and 20 um east column, T2 as well, T3 onwards the
@@ -1101,3 +1332,14 @@ HOME. P12 and T18 are one ``make signoff`` on a clean checkout of commit dfef583
 flat timing F5, drop maps I8 and workload power W5 ran in the same make and repeated K5, F4, I7 and W4. R3 and R4
 are the release runs of both levels on the same checkout, and V7 built and checked its views. C15 is the CI run of
 commit dfaf721, which adds the records of these runs.
+
+W5B broke release 1.1's workload power down by class and unit (``make power-breakdown``, record r17). L9 to L15 ran
+the top's flow with the crossbar and monitor gated, each on the partition of P12, with one change each; record r17
+gives each. T19 was the whole sign-off of L9, stopped after the clock check failed, and W6 its workload power; V9
+built and checked the views of that layout. X1 and X2 were experiments in their own build folders, neither taken.
+The quick sign-off runs Q1 to Q4 checked only slack and the electrical rules. C16 is the CI run of commit c986fb2,
+whose layouts are those of L15; W9, F6 and K7 are the workload power, flat timing and own checks on them, run in the
+working build. T21 is the whole sign-off of L15 in the working build with ``--record``; its level check failed because the
+partition's sign-off report was that of P12, from before the top's RTL changed, and P13 repeated the partition's
+whole run on commit c986fb2, after which the level check of the top alone (T21L) passed. V10 built and checked the
+views of these layouts. D3 ran six further seeds of the partition's sign-off DRC on the layout of P12.

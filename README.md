@@ -12,47 +12,48 @@ hand-off to chip integration in `doc/integration.rst` and `doc/views.rst`.
 
 ## Targets
 
-Both levels are signed off: one `make signoff` on a clean checkout of commit `dfef583`, release 1.1, gave SIGNOFF
-PASS for the partition (run P12, 28 checks) and the top (run T18, 29 checks), and every project check in the same
-make passed (K6, F5, I8, W5). Its layouts equal those of P11 and T17 on commit `58581dd` (the same DEF files), and
-every figure below repeated. The figures come from P12, T18 and their own checks unless another run is named.
-Commits after `dfef583` change only documents, records, the DRC window tables and their generator.
+Release 1.1 (commit `dfef583`, below) is the signed-off release. Main has moved on: the top now gates its crossbar
+and exclusive monitor by their own activity (doc/spec.rst, Crossbar and monitor clock gates; record r17), with a new
+top layout (run L15) beside the partition of release 1.1 (P12, unchanged). The table gives main's figures, from the
+whole sign-off runs P13 (partition, SIGNOFF PASS, 28 checks) and T21 (top, 28 checks passed) and the project's checks
+F6, K7 and W9 on commit `c986fb2`, with release 1.1's in the last column where they changed. T21's level check
+failed on the partition's report of P12, from before the top's RTL changed, and passed once P13 had run (T21L), so
+both levels pass every sign-off check on these layouts, but not in one whole run of the top. The runs were made in
+a working build, not from a clean checkout: no clean `make signoff` and no release run has been made on these layouts
+yet.
 
-| Target | Limit | Measured | Margin | Run, commit |
-|---|---|---|---|---|
-| Clock, partition (routed, setup at SS, hold at FF) | 943 ps | +40.0 ps, TNS 0; hold +6.1 ps | 40.0 ps, 6.1 ps | P12, dfef583 |
-| Clock, top (routed, setup at SS, hold at FF) | 943 ps | +19.2 ps, TNS 0; hold +9.0 ps | 19.2 ps, 9.0 ps | T18, dfef583 |
-| Flat timing, both levels | 943 ps | +21.0 ps setup at SS, +6.1 ps hold at FF | 21.0 ps, 6.1 ps | F5, dfef583 |
-| Clock slew at the registers, typical corner | 60 ps | 43.9 ps partition, 51.3 ps top | 16.1 ps, 8.7 ps | P12, T18 |
-| Top registers' mean clock latency at SS (own budget) | 435 ps | 386.6 ps (464.5 ps in F3, 521.8 ps before) | 48.4 ps | F5 |
-| Partitions' registers against the top's mean at SS (own budget) | 15 ps | +6.5 ps (mean), 11 ps for the middle column | 8.5 ps | F5, T18 |
-| Delay cells in front of the partitions' clock pins | none (the specification's clock structure) | 0 (8 in T15) | | K6, record r14 |
-| Read and write throughput, one port | 1000 beats per 1000 cycles | 1000 and 1000 | 0 | P12, T18 |
-| W beats at the channel ports under full load | 2,000 per 1000 cycles (own bound) | 2,689 | 689 | P12, T18 |
-| Partition cells (synthesis) | 23,000 estimate, size check 69,000 | 25,246 | | P12 |
-| Top own cells (synthesis) | 16,000 estimate (35,500 corrected, doc/spec.rst), size check 48,000 | 35,521 | 12,479 to the size check | T18 |
-| Partition die | at most 12,350 um2 | 12,349.8 um2 | 0.2 um2 | P12 |
-| Top die | at most 128,106 um2 | 128,105.4 um2 | 0.6 um2 | T18 |
-| Partition utilization | 56% target, at least 54% | 58.5% of the core, cells and SRAMs of the final layout | 4.5 points over the floor | K6 |
-| Channels between partitions | at most 10 um | 9.774 um | 0.226 um | K6 |
-| SLVT share | at most 32% of instances | 0% | 32 points | K6 |
-| Scan chains, longest against the mean | at most +10% | +4.4% (2,227 against 2,133) | 5.6 points | K6 |
-| Static drop, partition, full load | 0.4% | 0.287% | 0.113 points | P12 |
-| Static drop, top, full load | 2.0% | 1.327% on VDD, 1.352% on VSS | 0.648 points | T18, I8 |
-| Static drop, both levels summed | 2.4% | 1.611% on VDD, 1.638% on VSS | 0.762 points | I8 |
-| DRC, router violations | clean | 0 and 0 at both levels | | P12, T18 |
-| DRC, sign-off deck, windows of 10 um checked | no marker beyond a stock block's | none; 126 of the partition's 130 windows (96.9%, 48 draws), 518 of the top's 1,330 (38.9%, 4 draws); each whole run draws 36 and 266 | 4 partition and 812 top windows never drawn | P12, T18, D1, D2, record r16 |
-| Idle standard-cell power | 15% of full load | 14.9% (9.8 of 65.8 mW) | 0.1 points | W5 |
-| Two-port standard-cell power | 60% of full load | 58.8% (38.7 of 65.8 mW) | 1.2 points | W5 |
-| SRAM enables in idle cycles | none | none | | W5 |
-| Coverage, lines and branches | 90% | 100% and 99.5% partition, 99.7% and 98.9% top | 10 and 8.9 points | P12, T18 |
-| Mutants caught | 85% of all, 70% in control | partition 29 of 30 and 20 of 20 (28 and 20 by the top's bench alone, as at a release), top 29 of 30 and 19 of 20 | 11.7 and 25 points | P12, T18 |
-| Hold cells (own aim) | under 5% of placed cells | 6.3% partition, 7.1% top (16.3% and 21.2% at first) | missed | K6, records r10, r14 |
+| Target | Limit | Measured (main) | Margin | Run, commit | Release 1.1 |
+|---|---|---|---|---|---|
+| Clock, partition (routed, setup at SS, hold at FF) | 943 ps | +40.0 ps, TNS 0; hold +6.1 ps | 40.0 ps, 6.1 ps | P13, c986fb2 | same layout (P12) |
+| Clock, top (routed, setup at SS, hold at FF) | 943 ps | +18.2 ps, TNS 0; hold +10.1 ps | 18.2 ps, 10.1 ps | T21, c986fb2 | +19.2 ps, +9.0 ps (T18) |
+| Flat timing, both levels | 943 ps | +0.8 ps setup at SS, +6.1 ps hold at FF | 0.8 ps, 6.1 ps | F6, c986fb2 | +21.0 ps, +6.1 ps (F5) |
+| Top registers' mean clock latency at SS (own budget) | 435 ps | 454.9 ps | missed by 19.9 ps | F6, c986fb2 | 386.6 ps (F5) |
+| Partitions' registers against the top's mean at SS (own budget) | 15 ps | +19.3 ps (mean, flat) | missed by 4.3 ps | F6, c986fb2 | +6.5 ps (F5) |
+| Delay cells in front of the partitions' clock pins | none (the specification's clock structure) | 20 (3 or 4 a partition) | missed | L15, c986fb2 | 0 (T18) |
+| Read and write throughput, one port | 1000 beats per 1000 cycles | 1000 and 1000 | 0 | T21 bench, c986fb2 | same |
+| Partition cells (synthesis) | 23,000 estimate, size check 69,000 | 25,246 | | P12 | same |
+| Top own cells (synthesis) | 16,000 estimate (35,500 corrected, doc/spec.rst), size check 48,000 | 35,185 | 12,815 to the size check | L15, c986fb2 | 35,521 |
+| Partition die | at most 12,350 um2 | 12,349.8 um2 | 0.2 um2 | P12 | same |
+| Top die | at most 128,106 um2 | 128,105.4 um2 | 0.6 um2 | L15 | same |
+| Channels between partitions | at most 10 um | 9.774 um | 0.226 um | K7 | same |
+| SLVT share | at most 32% of instances | 0% | 32 points | K7 | same |
+| Scan chains, longest against the mean | at most +10% | +4.3% (2,227 against 2,135) | 5.7 points | K7 | +4.4% |
+| Static drop, partition, full load | 0.4% | 0.287% | 0.113 points | P12 | same |
+| Static drop, top, full load | 2.0% | 1.352% | 0.648 points | T21, c986fb2 | 1.352% (T18) |
+| DRC, sign-off deck, windows of 10 um checked | no marker beyond a stock block's | none in the 266 of 1,330 windows that T21 drew; router 0 violations | 1,064 windows not drawn on this layout | T21, c986fb2 | none (T18, D1, D2) |
+| Idle standard-cell power | 15% of full load | 7.7% (4.93 of 64.34 mW) | 7.3 points | W9, c986fb2 | 14.9% (W5) |
+| Two-port standard-cell power | 60% of full load | 59.96% (38.58 of 64.34 mW) | 0.04 points | W9, c986fb2 | 58.8% (W5) |
+| SRAM enables in idle cycles | none | none | | W9 | none |
+| Coverage, lines and branches | 90% | 99.7% and 98.9% top | 9.7 and 8.9 points | T21, c986fb2 | 99.7% and 98.9% top (T18) |
+| Mutants caught | 85% of all, 70% in control | top 29 of 30, 18 of 20 in control (one more proved equivalent) | 11.7 and 20 points | T21, c986fb2 | top 29 of 30, 19 of 20 (T18) |
+| Hold cells (own aim) | under 5% of placed cells | 6.3% partition, 10.0% top | missed | K7, c986fb2 | 6.3%, 7.1% (K6) |
+| Idle power (own aim of this pass) | 12% of full load | 7.7% | 4.3 points | W9 | |
+| Two-port power (own aim of this pass) | 55% of full load | 59.96% | missed by 4.96 points | W9, record r17 | |
 
-The power reports of the three workloads are in runs/power/ (power_summary.rst), the drop maps of both levels and
-rails in runs/ir/, the DRC window tables in runs/drc/, and the run records in runs/ (runs.rst has the table of
-every run). CI runs C14 of commit `dfef583` and C15 of commit `dfaf721` passed 15 steps, 0 failed, from clean
-checkouts with an empty HOME (C15 in 16 minutes).
+The power reports of the three workloads are in runs/power/ (power_summary.rst, with a table against release 1.1;
+power_breakdown.rst by class and unit), the drop maps in runs/ir/ (release 1.1's), the DRC window tables in
+runs/drc/ (release 1.1's layouts), and the run records in runs/ (runs.rst has the table of every run). CI run C16 of
+commit `c986fb2` passed 17 steps, 0 failed, from a clean checkout with an empty HOME in 17 minutes.
 
 ## Release 1.1
 
@@ -64,60 +65,64 @@ Release 1.1 is commit `dfef583` (tag `v1.1`). From a clean checkout of it, with 
 - `signoff run --release` gave SIGNOFF PASS for the partition (run R3, 29 checks, the record of P12's figures among
   them, 21 minutes) and the top (run R4, 30 checks, the partition's level and the record among them, 80 minutes).
 - `make views`, `make views-check-selftest` and `make views-check` passed at both levels (run V7): every timing model
-  arc within 1.02 ps of flat timing, and each of the five bad inputs failed as it must.
+  arc within 1.02 ps of flat timing at the pins then checked, and each of the five bad inputs failed as it must.
 
-The layouts are those of P11 and T17 (the same DEF files). Since release 1.0 the views carry the sign-off
-parasitics and their models are written and checked flat (record r15), the top's bench resets each cycle of a
-status snapshot round and checks the partitions' issue order, and further DRC draws reached 126 of the partition's
-130 windows and 518 of the top's 1,330 (record r16).
-
-Release 1.0 was commit `f293d03` (tag `v1.0`) with the layouts of P9 and T15, whose release runs R1 and R2 passed
-from a clean checkout of it. Its views had not passed their model check.
+Its figures: partition setup +40.0 ps and hold +6.1 ps, top setup +19.2 ps and hold +9.0 ps, flat +21.0 and +6.1 ps,
+drop 0.287% and 1.352% (summed 1.611% and 1.638% of 2.4%), idle 14.9% and two ports 58.8% of 65.8 mW. Release 1.0
+was commit `f293d03` (tag `v1.0`) with the layouts of P9 and T15.
 
 ## Status
 
-Closed in this pass:
+Done in this pass (power recovery, on main after release 1.1):
 
-- The top's timing model agrees with flat timing. Its check had timed the model into 5 fF at every output against
-  the constraints' 10 fF at the initiator ports, which made the partitions' outputs look 13 to 39 ps early. The
-  views now carry the sign-off run's parasitics, every model is written with the level flat, and the check holds
-  both modes at pins of every partition column to flat timing within 2 ps: 1.02 ps at most (record r15,
-  doc/views.rst).
-- Each reset at its minimum length starts in each cycle of a status snapshot round, by construction after an
-  aligning `presetn`, and the status registers are checked after each (handshake_resets run, doc/testplan.rst).
-- Mutant 102 (the AW queue's round robin reversed) is caught by the top's bench (throughput run), so the partition's
-  control draw is 20 of 20 by the bench that counts at a release.
-- The interface document states how `s_axi_awready` and `s_axi_arready` follow `cfg_drain` (Granule change).
-- The sign-off DRC ran with further seeds: 126 of the partition's 130 windows and 518 of the top's 1,330 have been
-  through the deck with no marker beyond a stock block's, and the tables in runs/drc/ list each draw (record r16).
-- Earlier passes closed the clock trunk (record r14), the hold padding by cause (record r10), the bump array
-  (records r08, r12), scan balance (record r08), coverage in the landing checks, the placed size by class
-  (doc/spec.rst, Cell count), the simulator disagreement (record r11) and the integration views.
+- Where the idle power went, by class and unit at both levels (`make power-breakdown`, record r17): in release 1.1
+  64% of the top's idle power clocked the 1,718 synthesis clock gates, and 90% of a partition's idle power lay
+  outside its root gate, in the tree to its AXI skid gates; the partition's pin-to-gate path took 3.4%.
+- The top gates its four channel slices, the six ports' data registers and the exclusive monitor with eleven root
+  gates, and each request buffer's entry with a gate of its own (RTL commits `539394c`, `c986fb2`). The plan was
+  reviewed before the RTL (doc/design_review.rst, rows G1 to G9); the locked bench passes on the RTL and the
+  netlists, and a bench of its own holds the gated monitor to an ungated one cycle by cycle (`make excl-mon-gate`,
+  in CI). Idle power fell from 14.9% to 7.7% of full load (9.81 to 4.93 mW).
+- The timing models are checked at every port of both levels, in both modes, at SS, TT and FF, and the shift models
+  leave out a hold arc that their constraints set false (doc/views.rst, runs V8 to V10).
+- CI installs only what it uses.
 
 Open:
 
-- DRC: 4 of the partition's windows (95, 104, 119, 129) and 812 of the top's have never been drawn. The draws favour
-  windows with many shapes, and the partition's four lie over the SRAMs or in the empty north-east corner, about one
-  chance in thirty a draw; a top draw takes over an hour (record r16).
-- Hold cells stay above the 5% aim (6.3% and 7.1%). Records r10 and r14 give the paths that keep them there and the
-  attempts that did not lower them further.
-- The partition's own tree is still 231.6 ps deep at SS, so the top's registers sit at about 40% of the period,
-  and two delay cells in front of the top's register tree make up the rest (record r14).
-- Three mutants survive without changing anything at the ports (below).
-- Idle power keeps 0.1 points to its 15% budget (W5).
+- Release 1.2 is not made: no clean `make signoff` and no `signoff run --release` on the new layouts, and no further
+  DRC draws on the new top layout (the top's DRC tables in runs/drc/ are release 1.1's).
+- The two-port power keeps 0.04 points to its 60% budget (59.96%, W9), against 1.2 points in release 1.1, and the
+  55% aim is missed: the floor with the present channel logic is about 55.7% (record r17). Two earlier layouts of
+  this pass broke the budget (60.2% and 60.6%).
+- Top setup at sign-off is 1.0 ps short of release 1.1's (+18.2 against +19.2 ps) and flat setup fell from +21.0 to
+  +0.8 ps, at a partition output (s3_axi_rdata[4]) behind three hold cells. The gates' weak cells make the top's
+  gated registers come about 40 ps further ahead of the partitions at FF than at SS, and hold repair pads the ports
+  between the levels (record r17, specification Clock trees).
+- The top's registers arrive at 454.9 ps at SS (own budget 435 ps), the partitions 19.3 ps after them (budget 15 ps),
+  with 20 delay cells in front of the partitions, and hold cells are 10.0% of the top's placed cells.
+- The top's timing models are 11.41 ps optimistic at `m3_axi_awready` (SS), so `make views-check` fails (run V10).
+- A partition with one clock gate per AXI skid entry (run X2) would halve its idle power, but was built by rewriting
+  the netlist and waits for gates in the RTL.
+- The partition's DRC windows 95, 104, 119 and 129 are still never drawn (6 further draws, seeds 48 to 53, drew none).
+- Three mutants survive the locked bench in T21 (15, 96, 109), the first two without changing anything at the ports
+  (below); 109, a push condition of the partition's B merge held at 1, is not traced yet.
+- signoff/pending lists these misses as rows of the project's own (the views' model at `m3_axi_awready`, the three
+  survivors, the two-port aim); no sign-off check fails, so no row names one.
 
 RTL freeze was declared at commit `d88b72e`. Later RTL changes need a reason from a report, a review or a failing
-test; the widened scan ports (commit `2c3d2f5`) are one, for scan balance. No RTL changed in this pass, and no
-layout. The outline is fixed (doc/spec.rst, Floorplan): the partition die is 96.498 x 127.980 um (12,349.8 um2) and
-the top die 340.362 x 376.380 um (128,105.4 um2).
+test; the widened scan ports (commit `2c3d2f5`) were one, for scan balance, and the clock gates of the top in this
+pass are another, for the idle power of run W5 (record r17). The outline is fixed (doc/spec.rst, Floorplan): the
+partition die is 96.498 x 127.980 um (12,349.8 um2) and the top die 340.362 x 376.380 um (128,105.4 um2).
 
 Known weaknesses:
 
 - The sign-off command's power takes the SRAM Liberty's power, about 4 times the requirements' 1.5 mW a macro, so
   its drop figures are conservative estimates, and figures that rest on the SRAM's typical-only model are
   estimates.
-- Idle power is 0.1 points and two-port power 1.2 points inside their budgets, because the top's own cells and
-  clock trees hardly scale with load.
+- The top's gates hide nothing at the ports when they work, so the locked bench shows no closed gate. The monitor's
+  gate has the bench of its own above, but removing the wake terms of its stages 2 and 3 and of its result
+  registers was not caught by it, and no proof covers them (doc/testplan.rst). The channel and port gates rest on
+  the review and the locked bench alone.
 - Three mutants survive without changing anything at the ports under inputs that the specification allows: the
   reset of the register block's `err_q` (the partitions' error flags are 0 by the second of the 16 reset cycles),
   `last_drain` (the read that waits through a drain is taken at the edge that ends the drain's one-cycle wake, as
@@ -130,10 +135,12 @@ Known weaknesses:
   applies its "never above the true count" rule from 2 pclk cycles after a `noc_rst_n`, where the interface
   document allows the count from before the reset for 64 pclk cycles, so a read there could fail against a correct
   design. The runs pass as they stand.
-- The timing models are checked at 25 of the partition's pins and 35 of the top's, not at TT, and the model writer
-  leaves out the constraints' exceptions with `-to` (record r15).
 - The partition's scan order by leaf and the placement's first stitch share a few lines of the same shape
   (`flow/common/scan_leaf_order.tcl`, `flow/common/scan_stitch.tcl`).
+- The power breakdown loads libraries, netlists and parasitics with about 28 lines of the same code as the power
+  script (`scripts/power_breakdown.tcl`, `scripts/power.tcl`), the sizing loop of the partitions' delay cells has
+  the shape of the root's (`flow/common/clock_tree.tcl`), and the monitor's bench repeats the shape of a few RTL
+  blocks (the write range of a piece, the crossbar's port decode).
 
 ## Use
 
@@ -148,7 +155,9 @@ Known weaknesses:
 | `make checks checks-selftest` | the project's own checks, and the bad inputs that each must fail |
 | `make views views-check views-check-selftest` | the integration views of both levels from the final layouts and the sign-off runs' parasitics (doc/views.rst, after `make signoff`), their checks, and the bad inputs that each check must fail |
 | `make drc-seeds drc-windows drc-windows-selftest` | the sign-off DRC with the further seeds of scripts/drc.mk, the tables in runs/drc/ of the windows that each run drew, and the bad input that the table must refuse |
-| `make power-reports POWER_RUN=NAME` | the reports of the three workloads in runs/power/, from the activity of `make power` |
+| `make power-reports POWER_RUN=NAME` | the reports of the three workloads in runs/power/, from the activity of `make power`, beside release 1.1's power by class |
+| `make power-breakdown POWER_RUN=NAME` | the power of the three workloads by class and unit at both levels (runs/power/power_breakdown.rst) |
+| `make excl-mon-gate excl-mon-gate-selftest` | the gated exclusive monitor against an ungated copy, cycle by cycle, and the bad inputs it must fail |
 | `make model` | the protocol models (outside CI) |
 
 Build products go to `build/`, which is best a link to a folder outside the checkout. The flow needs the
