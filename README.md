@@ -32,7 +32,7 @@ yet.
 | Delay cells in front of the partitions' clock pins | none (the specification's clock structure) | 20 (3 or 4 a partition) | missed | L15, c986fb2 | 0 (T18) |
 | Read and write throughput, one port | 1000 beats per 1000 cycles | 1000 and 1000 | 0 | T21 bench, c986fb2 | same |
 | Partition cells (synthesis) | 23,000 estimate, size check 69,000 | 25,246 | | P12 | same |
-| Top own cells (synthesis) | 16,000 estimate (35,500 corrected, doc/spec.rst), size check 48,000 | 35,185 | 12,815 to the size check | L15, c986fb2 | 35,521 |
+| Top own cells (synthesis) | 16,000 estimate (35,500 corrected, doc/spec.rst), size check 48,000 | 35,179 | 12,821 to the size check | T21, c986fb2 | 35,521 |
 | Partition die | at most 12,350 um2 | 12,349.8 um2 | 0.2 um2 | P12 | same |
 | Top die | at most 128,106 um2 | 128,105.4 um2 | 0.6 um2 | L15 | same |
 | Channels between partitions | at most 10 um | 9.774 um | 0.226 um | K7 | same |
@@ -123,11 +123,12 @@ Known weaknesses:
   gate has the bench of its own above, but removing the wake terms of its stages 2 and 3 and of its result
   registers was not caught by it, and no proof covers them (doc/testplan.rst). The channel and port gates rest on
   the review and the locked bench alone.
-- Three mutants survive without changing anything at the ports under inputs that the specification allows: the
+- In release 1.1 three mutants survived without changing anything at the ports under inputs that the specification
+  allows, and two of them survive T21's draw too: the
   reset of the register block's `err_q` (the partitions' error flags are 0 by the second of the 16 reset cycles),
   `last_drain` (the read that waits through a drain is taken at the edge that ends the drain's one-cycle wake, as
-  `check_drain_end_wake` shows, so only clock power changes) and the credit term of the AW queue's busy flag (the
-  write tracker stays busy while the credit is out). The bench reads only the ports, since sign-off's design check
+  `check_drain_end_wake` shows, so only clock power changes) and, in release 1.1's draw, the credit term of the AW queue's
+  busy flag (the write tracker stays busy while the credit is out). The bench reads only the ports, since sign-off's design check
   fails a bench that reaches inside the design, so the root gate's enable cannot be asserted on.
 - No case of the reset tests fails. The snapshot sweep places its resets by aligning the handshake with a `presetn`
   first, so each reset under test follows a fresh round rather than one in steady state, and in RTL simulation a
