@@ -1276,6 +1276,17 @@ Synthesis runs give cells instead.
      - 0
      - SIGNOFF PASS, 28 checks; the same layout and figures as P12 but the bench's, which the top's gates changed
      - README
+   * - C17
+     - 9bdab9c
+     - both
+     - CI from a clean checkout
+     -
+     -
+     -
+     -
+     -
+     - 17 steps passed, 16 minutes
+     - this table
 
 Runs T1 to T6 were made from the working tree on top of the commit named, with the change that the record
 describes and that was committed next. T1 used the 70.2 um spine and 20 um east column, T2 as well, T3 onwards the
@@ -1342,4 +1353,5 @@ whose layouts are those of L15; W9, F6 and K7 are the workload power, flat timin
 working build. T21 is the whole sign-off of L15 in the working build with ``--record``; its level check failed because the
 partition's sign-off report was that of P12, from before the top's RTL changed, and P13 repeated the partition's
 whole run on commit c986fb2, after which the level check of the top alone (T21L) passed. V10 built and checked the
-views of these layouts. D3 ran six further seeds of the partition's sign-off DRC on the layout of P12.
+views of these layouts. D3 ran six further seeds of the partition's sign-off DRC on the layout of P12. C17 is the CI run of commit 9bdab9c, which adds
+the records of these runs and the project rows of signoff/pending.

@@ -52,8 +52,9 @@ yet.
 
 The power reports of the three workloads are in runs/power/ (power_summary.rst, with a table against release 1.1;
 power_breakdown.rst by class and unit), the drop maps in runs/ir/ (release 1.1's), the DRC window tables in
-runs/drc/ (release 1.1's layouts), and the run records in runs/ (runs.rst has the table of every run). CI run C16 of
-commit `c986fb2` passed 17 steps, 0 failed, from a clean checkout with an empty HOME in 17 minutes.
+runs/drc/ (release 1.1's layouts), and the run records in runs/ (runs.rst has the table of every run). CI runs C16 of
+commit `c986fb2` and C17 of commit `9bdab9c` passed 17 steps, 0 failed, from clean checkouts with an empty HOME
+(C17 in 16 minutes); later commits change only the README and the runs table.
 
 ## Release 1.1
 
