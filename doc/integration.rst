@@ -314,7 +314,7 @@ Known limitations
 -----------------
 
 * The kit's SRAM (``fakeregfile_128x64``) has a typical model only, which the block uses at every corner with twice the on-chip variation of the cells. Every timing figure through the 30 SRAMs is therefore an estimate, among them the partition's internal setup and hold at SS and FF and the minimum period in the models. The drop figures and the power budgets take each SRAM at 1.5 mW at full rate, also an estimate.
-* The timing models are written from the sign-off parasitics with the level flat, and ``make views-check`` holds them to flat timing of both levels within 2 ps at every port, in both modes at SS, TT and FF. On the views of this manual (release 1.1) the partition passes within 0.53 ps and the top's models are 2.29 ps optimistic at ``m0_axi_awready`` at FF, and its shift models ask 374 ps of hold on ``presetn`` against ``noc_clk``, which the constraints set false (run V8). On the layouts after release 1.1, with the crossbar gated (run V10), the top's models ask 11.41 ps less setup than flat timing at ``m3_axi_awready``, so a chip using those views must keep that margin on the port.
+* The timing models are written from the sign-off parasitics with the level flat, and ``make views-check`` holds them to flat timing of both levels within 2 ps at every port, in both modes at SS, TT and FF. On the views of this manual (release 1.1) the partition passes within 0.53 ps and the top's models are 2.29 ps optimistic at ``m0_axi_awready`` at FF, and its shift models ask 374 ps of hold on ``presetn`` against ``noc_clk``, which the constraints set false (run V8). On the layouts after release 1.1, with the crossbar gated (run V10), the top's models asked 11.41 ps less setup than flat timing at ``m3_axi_awready``, through an arc between two outputs of a full adder that the model writer does not follow; the models are now raised there (doc/views.rst), and run V11 found every arc of both levels within 1.30 ps of flat timing.
 * The timing models leave out path exceptions that have ``-to`` or ``-through``. The clock-to-clock bounds lie inside the block, but in ``shift`` the model of the top has a setup and hold arc from ``presetn`` to ``noc_clk`` that the constraints do not ask for. ``presetn`` is asynchronous to ``noc_clk`` there.
 * The three SPEF files of a level hold the sign-off run's one extraction, since the kit has one set of extraction rules.
 * The timing models hold no power or noise data.

@@ -54,6 +54,8 @@ Each timing model is written in a session of its own with one corner loaded, fro
 
 The router leaves path exceptions with ``-to`` or ``-through`` out of a model, so it can give an input a check against a clock that the constraints set false. Such arcs are removed once the model is written. Every setup, recovery, hold and removal arc of an input that an exception with ``-to`` or ``-through`` names is kept only where flat timing in the same session finds a path from that input to the arc's clock on the same side (late for setup and recovery, early for hold and removal). The log of the session lists each arc removed, and the session fails if the model cannot be read or an arc to remove is not found in it. The rest of the model is left as the router wrote it. With the current constraints this removes one arc, the hold of ``presetn`` against ``noc_clk`` in the top's ``shift`` models. The top's constraints set it false because ``presetn`` reaches the ``noc_clk`` synchronizer asynchronously, and without the removal the model would ask the level above for about 374 ps of hold at SS that the block does not need.
 
+The router's model also follows no timing arc that starts at a cell's output. The full adder's ``SN`` output has arcs from its own ``CON`` output, so a path through one is left out and the model takes the next path for the check: at the top's ``m3_axi_awready`` the model asked 11.41 ps less setup at SS than flat timing (run V10), and at ``m0_axi_awready`` 2.29 ps less at FF in release 1.1 (run V8). Once the model is written, the session reads, for each input, each clock, each side and each edge of the input, the worst flat path with the clock uncertainty at 0, as the model has it. Where that path runs from one output of a cell to another and asks more than the model's constraint at zero transition on both pins (the table's first entry, and the transitions that flat timing has at the ports), the whole table of that edge is raised by the difference, and the log lists each table raised with both figures. No other arc is changed, so the model check still compares every port against flat timing on its own. On the layouts of run V10 this raises the tables of ``m3_axi_awready`` at the top, by up to 11.41 ps at SS, and at the partition the hold tables of up to eight of the ``spn_*_credit`` inputs by up to 8.6 ps on one edge, where the other edge was already the worse one.
+
 The constraints are written out as the timer holds them once the mode's constraints are read, with plain numbers, in ps and fF. The sign-off command's port budgets count from the mean clock arrival at the registers, which the constraints express with ``-reference_pin`` on the register nearest that mean. That register differs from corner to corner, as it does in sign-off, which reads one corner a run, so each corner has its own file. Lib cells are named without their library.
 
 Checks
@@ -193,7 +195,11 @@ with the crossbar and monitor gated, sign-off parasitics of T21), with the shift
 The pin and constraints checks passed at every corner, and the partition's models passed as in V8. Every top model
 passed at every port but one: the setup that the models ask at ``m3_axi_awready`` against ``noc_clk`` is smaller
 than flat timing's by 11.41 ps at SS, 7.77 ps at TT and 3.04 ps at FF, in both modes, so the models are optimistic
-there. The port's paths end at the clock gates of a request buffer and at the gated output register of channel 3,
-and the cause is not known. ``make views-check`` fails on it, and the integration manual asks the chip for that
-margin on the port. The mean clock arrival at the top's registers in these views is 447.2 ps at SS, 347.9 ps at TT
+there. The worst flat path from the port runs through the ``CON`` to ``SN`` arc of a full adder into
+``u_xbar.g_chan[3].u_w.order_count[1]``, and the model took the next register's path (``order_count[2]``, 11.57 ps
+less at SS), which is the cause described above under the model's correction. Run V11 wrote the models of the same
+layouts with that correction (up to 11.41 ps at ``m3_axi_awready``), and ``make views-check`` and ``make
+views-check-selftest`` passed at both levels: every model within 0.53 ps of flat timing at the partition (SS, 0.46 ps
+TT, 0.38 ps FF) and 1.30 ps at the top (SS, ``scan_out[26]`` late; 0.61 ps TT, 0.78 ps FF), in both modes, the pin and
+constraints checks as in V10, and each of the six bad inputs of the selftest failed as it must. The mean clock arrival at the top's registers in these views is 447.2 ps at SS, 347.9 ps at TT
 and 290.9 ps at FF.

@@ -1254,6 +1254,17 @@ Synthesis runs give cells instead.
      - 
      - all pass but the top model at m3_axi_awready (11.41 ps optimistic at SS); top mean arrival 447.2 ps SS
      - doc/views.rst
+   * - V11
+     - 294364e with the model correction, on P12 and L15
+     - both
+     - views, views-check, views-check-selftest
+     - 
+     - 
+     - 
+     - 
+     - 
+     - all pass: models within 0.53 ps (partition) and 1.30 ps (top) of flat timing at every port; 6 bad inputs fail
+     - doc/views.rst
    * - D3
      - dfef583 on P12
      - partition
@@ -1353,5 +1364,6 @@ whose layouts are those of L15; W9, F6 and K7 are the workload power, flat timin
 working build. T21 is the whole sign-off of L15 in the working build with ``--record``; its level check failed because the
 partition's sign-off report was that of P12, from before the top's RTL changed, and P13 repeated the partition's
 whole run on commit c986fb2, after which the level check of the top alone (T21L) passed. V10 built and checked the
-views of these layouts. D3 ran six further seeds of the partition's sign-off DRC on the layout of P12. C17 is the CI run of commit 9bdab9c, which adds
+views of these layouts, and V11 the same views with the model correction of ``flow/views/liberty.tcl`` (tables
+raised behind an arc between two outputs of a cell), in the working build. D3 ran six further seeds of the partition's sign-off DRC on the layout of P12. C17 is the CI run of commit 9bdab9c, which adds
 the records of these runs and the project rows of signoff/pending.

@@ -109,6 +109,7 @@ foreach line $lines {
       lappend cells $group
     } elseif {$kind eq "timing"} {
       array unset attributes
+      set tables {}
     }
     continue
   }
@@ -117,12 +118,14 @@ foreach line $lines {
   }
   lassign [lindex $stack end] kind group first
   set stack [lrange $stack 0 end-1]
-  if {$kind eq "timing" && [lindex $stack end 0] eq "pin"} {
+  if {$kind in {rise_constraint fall_constraint} && [lindex $stack end 0] eq "timing"} {
+    dict set tables $kind [list $first $number]
+  } elseif {$kind eq "timing" && [lindex $stack end 0] eq "pin"} {
     if {![info exists attributes(timing_type)]} {
       error "model: $model line $first: timing group without timing_type"
     }
     set related [expr {[info exists attributes(related_pin)] ? $attributes(related_pin) : ""}]
-    dict lappend arcs [lindex $stack end 1] [list $attributes(timing_type) $related $first $number]
+    dict lappend arcs [lindex $stack end 1] [list $attributes(timing_type) $related $first $number $tables]
   } elseif {$kind eq "pin" && ![dict exists $arcs $group]} {
     dict set arcs $group {}
   }
@@ -157,7 +160,115 @@ foreach port_name $exception_inputs {
   }
 }
 
-if {[llength $removed]} {
+# write_timing_model follows no timing arc that starts at a cell's output, and
+# the full adder's SN output has arcs from its own CON output: a path that runs
+# through one is left out of the model, which then takes a shorter path for the
+# check (the top's m3_axi_awready asked 11.4 ps less setup at SS than flat
+# timing). For each input, clock, side and input edge, the worst flat path is
+# read with the clock uncertainty at 0, as the model has it. Where that path
+# runs from one output of a cell to another and asks more than the model's
+# constraint at zero transition on both pins (the first entry of the table, and
+# the transitions that the path has), the table is raised by the difference.
+set_clock_uncertainty 0 [all_clocks]
+
+proc input_check {path side} {
+  set external [sta::time_sta_ui [[lindex [get_property $path points] 0] arrival]]
+  set data [expr {[sta::time_sta_ui [$path data_arrival_time]] - $external}]
+  set latency [sta::time_sta_ui [expr {[$path target_clk_arrival] - [$path target_clk_time]}]]
+  set margin [sta::time_sta_ui [$path margin]]
+  if {$side eq "max"} {
+    return [expr {$data + $margin - $latency}]
+  }
+  return [expr {$latency + $margin - $data}]
+}
+
+# whether the path takes an arc from one output pin of a cell to another
+proc output_to_output {path} {
+  set previous ""
+  foreach point [get_property $path points] {
+    set pin [$point pin]
+    set name [get_full_name $pin]
+    set cell [file dirname $name]
+    if {[string first / $name] < 0 || [get_property $pin direction] ne "output"} {
+      set previous ""
+      continue
+    }
+    if {$previous eq $cell && [file tail $name] ne $previous_pin} {
+      return 1
+    }
+    set previous $cell
+    set previous_pin [file tail $name]
+  }
+  return 0
+}
+
+proc table_first {lines first last} {
+  for {set index $first} {$index < $last - 1} {incr index} {
+    if {[regexp {^\s*values\s*\(\s*"\s*([-+0-9.eE]+)} [lindex $lines $index] -> value]} {
+      return [list $index $value]
+    }
+  }
+  error "model: no values in the table at lines $first to $last"
+}
+
+set raised 0
+foreach port_name [dict keys $inputs] {
+  if {![dict exists $arcs $port_name]} {
+    continue
+  }
+  foreach side {max min} {
+    set check [expr {$side eq "max" ? "setup" : "hold"}]
+    foreach edge {rise fall} {
+      set done {}
+      foreach path [find_timing_paths -${edge}_from [dict get $inputs $port_name] -path_delay $side \
+                      -group_path_count 8 -sort_by_slack] {
+        set clock [get_property $path endpoint_clock]
+        if {$clock eq "" || [get_name $clock] in $done} {
+          continue
+        }
+        lappend done [get_name $clock]
+        if {![output_to_output $path]} {
+          continue
+        }
+        set flat [input_check $path $side]
+        set clock_port [get_full_name [lindex [get_property $clock sources] 0]]
+        set matched 0
+        foreach arc [dict get $arcs $port_name] {
+          lassign $arc type related first last tables
+          if {![string match ${check}_* $type] || $related ne $clock_port
+              || ![dict exists $tables ${edge}_constraint]} {
+            continue
+          }
+          incr matched
+          lassign [dict get $tables ${edge}_constraint] table_start table_end
+          lassign [table_first $lines $table_start $table_end] -> value
+          set difference [expr {$flat - $value}]
+          if {$difference <= 0.005} {
+            continue
+          }
+          for {set index $table_start} {$index < $table_end - 1} {incr index} {
+            set line [lindex $lines $index]
+            if {![regexp {^(\s*(?:values\s*\(\s*)?")([^"]*)(".*)$} $line -> head numbers tail]} {
+              continue
+            }
+            set numbers [join [lmap number [split $numbers ,] {
+              format %.2f [expr {[string trim $number] + $difference}]
+            }] ,]
+            lset lines $index $head$numbers$tail
+          }
+          incr raised
+          puts [format "model: raised %s %s %s %s by %.2f ps: flat %.2f, model %.2f, through an output-to-output arc" \
+            $port_name $type $related ${edge}_constraint $difference $flat $value]
+        }
+        if {!$matched} {
+          error "model: no $check arc of $port_name against $clock_port for a flat path"
+        }
+      }
+    }
+  }
+}
+
+if {[llength $removed] || $raised} {
   set kept {}
   set start 1
   foreach {first last} [lsort -integer -stride 2 -index 0 $removed] {

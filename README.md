@@ -85,7 +85,9 @@ Done in this pass (power recovery, on main after release 1.1):
   netlists, and a bench of its own holds the gated monitor to an ungated one cycle by cycle (`make excl-mon-gate`,
   in CI). Idle power fell from 14.9% to 7.7% of full load (9.81 to 4.93 mW).
 - The timing models are checked at every port of both levels, in both modes, at SS, TT and FF, and the shift models
-  leave out a hold arc that their constraints set false (doc/views.rst, runs V8 to V10).
+  leave out a hold arc that their constraints set false (doc/views.rst, runs V8 to V10). The models are raised where
+  the model writer skips a path through an arc between two outputs of a cell, which made the top's models 11.41 ps
+  optimistic at `m3_axi_awready` in V10; with that, `make views-check` passes at both levels (run V11, within 1.30 ps).
 - CI installs only what it uses.
 
 Open:
@@ -101,14 +103,12 @@ Open:
   between the levels (record r17, specification Clock trees).
 - The top's registers arrive at 454.9 ps at SS (own budget 435 ps), the partitions 19.3 ps after them (budget 15 ps),
   with 20 delay cells in front of the partitions, and hold cells are 10.0% of the top's placed cells.
-- The top's timing models are 11.41 ps optimistic at `m3_axi_awready` (SS), so `make views-check` fails (run V10).
 - A partition with one clock gate per AXI skid entry (run X2) would halve its idle power, but was built by rewriting
   the netlist and waits for gates in the RTL.
 - The partition's DRC windows 95, 104, 119 and 129 are still never drawn (6 further draws, seeds 48 to 53, drew none).
 - Three mutants survive the locked bench in T21 (15, 96, 109), the first two without changing anything at the ports
   (below); 109, a push condition of the partition's B merge held at 1, is not traced yet.
-- signoff/pending lists these misses as rows of the project's own (the views' model at `m3_axi_awready`, the three
-  survivors, the two-port aim); no sign-off check fails, so no row names one.
+- signoff/pending lists these misses as rows of the project's own (the three survivors, the two-port aim); no sign-off check fails, so no row names one.
 
 RTL freeze was declared at commit `d88b72e`. Later RTL changes need a reason from a report, a review or a failing
 test; the widened scan ports (commit `2c3d2f5`) were one, for scan balance, and the clock gates of the top in this
