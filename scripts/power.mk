@@ -67,7 +67,7 @@ power_analysis = $(POWER_ENV) POWER_WORKLOAD=$(1) POWER_OUT=$(2) POWER_START_ACT
   status=$$?; grep -E '^(parasitics|annotation|MISS)' $(2).power.log; \
   [ $$status -eq 0 ] || { grep -q '^MISS' $(2).power.log || tail -20 $(2).power.log; exit 1; }
 
-$(POWER_DIR)/%.summary: $(POWER_DIR)/%.activity $(POWER_SPEFS) scripts/power.tcl constraints/hydrus_bsr*.sdc
+$(POWER_DIR)/%.summary: $(POWER_DIR)/%.activity $(POWER_SPEFS) scripts/power.tcl scripts/power_design.tcl constraints/hydrus_bsr*.sdc
 	@$(call power_analysis,$*,$(POWER_DIR)/$*,$(POWER_DIR)/$*,$(POWER_DIR)/$*.window)
 
 # $(call power_budget,IDLE SUMMARY)
