@@ -1298,6 +1298,94 @@ Synthesis runs give cells instead.
      -
      - 17 steps passed, 16 minutes
      - this table
+   * - X3
+     - 3f5b424 with ICGx4 slice gates
+     - top
+     - tree to GDS in a build folder of its own, quick sign-off (slack, electrical)
+     - +4.9
+     - 0
+     - +9.9
+     - 
+     - 0
+     - flow +11.3 ps at the tree stage (L15 +9.5); worst an initiator input into a partition; not taken
+     - r18
+   * - P14
+     - 3f5b424
+     - partition
+     - make signoff from a clean checkout, whole sign-off, PASS
+     - +40.0
+     - 0
+     - +6.1
+     - 0
+     - 0
+     - 28 checks; the layout of P12 byte for byte; drop 0.287%, 36.56 mW
+     - README, r18
+   * - T22
+     - 3f5b424
+     - top
+     - make signoff from a clean checkout, whole sign-off, PASS
+     - +18.2
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - 29 checks, levels on P14; the layout of L15 byte for byte; drop 1.349%, 240.60 mW; mutants 29 of 30, 18 of 20
+     - README, r18
+   * - K8, F7, I9, W10
+     - 3f5b424 on P14 and T22
+     - both
+     - own checks, flat timing, drop maps, workload power in the same make
+     - +0.8 flat
+     - 0
+     - +6.1 flat
+     - 
+     - 
+     - as K7, F6 and W9; summed drop 1.609% VDD, 1.636% VSS
+     - README, r18
+   * - R5
+     - 3f5b424
+     - partition
+     - release run (signoff run --release) from the same checkout
+     - 
+     - 
+     - 
+     - 
+     - 
+     - PASS, 29 checks, 20 minutes
+     - README, r18
+   * - R6
+     - 3f5b424
+     - top
+     - release run (signoff run --release) from the same checkout
+     - 
+     - 
+     - 
+     - 
+     - 
+     - PASS, 30 checks, levels and record included, 98 minutes
+     - README, r18
+   * - V12
+     - 3f5b424 on P14 and T22
+     - both
+     - views, views-check-selftest, views-check in the same checkout
+     - 
+     - 
+     - 
+     - 
+     - 
+     - all pass, as V11; 6 bad inputs fail; 6 minutes
+     - doc/views.rst
+   * - D4
+     - 294364e to 3f5b424 on L15
+     - top
+     - sign-off DRC, further seeds, each in a folder of its own
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - seed 1 so far: 266 windows, 100 new; with T22's draw 366 of 1,330; no marker beyond the stock rules
+     - r18, runs/drc
 
 Runs T1 to T6 were made from the working tree on top of the commit named, with the change that the record
 describes and that was committed next. T1 used the 70.2 um spine and 20 um east column, T2 as well, T3 onwards the
@@ -1367,3 +1455,10 @@ whole run on commit c986fb2, after which the level check of the top alone (T21L)
 views of these layouts, and V11 the same views with the model correction of ``flow/views/liberty.tcl`` (tables
 raised behind an arc between two outputs of a cell), in the working build. D3 ran six further seeds of the partition's sign-off DRC on the layout of P12. C17 is the CI run of commit 9bdab9c, which adds
 the records of these runs and the project rows of signoff/pending.
+
+X3 ran the top's flow from the tree onward with ICGx4 slice gates, in a build folder of its own, and only the slack
+and electrical checks of the sign-off. P14 and T22 are one ``make signoff`` on a clean checkout of commit 3f5b424,
+release 1.2, whose own checks K8, flat timing F7, drop maps I9 and workload power W10 ran in the same make and
+repeated K7, F6 and W9; R5 and R6 are the release runs of both levels on the same checkout, started while that make
+ran (R6 once P14 had passed), and V12 built and checked its views after it. D4 ran further seeds of the top's
+sign-off DRC on the working build, whose layout equals T22's.

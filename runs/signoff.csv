@@ -44,7 +44,7 @@ hydrus_bsr,exceptions,14
 hydrus_bsr,hold_slack_ns,0.010148
 hydrus_bsr,max_delays_ns,10.943
 hydrus_bsr,period_ns,0.943
-hydrus_bsr,power_mw,241.04
+hydrus_bsr,power_mw,240.596
 hydrus_bsr,setup_slack_ns,0.018193
 hydrus_bsr,synth_cells,35179
 hydrus_bsr,timed_endpoints,63398

@@ -12,69 +12,76 @@ hand-off to chip integration in `doc/integration.rst` and `doc/views.rst`.
 
 ## Targets
 
-Release 1.1 (commit `dfef583`, below) is the signed-off release. Main has moved on: the top now gates its crossbar
-and exclusive monitor by their own activity (doc/spec.rst, Crossbar and monitor clock gates; record r17), with a new
-top layout (run L15) beside the partition of release 1.1 (P12, unchanged). The table gives main's figures, from the
-whole sign-off runs P13 (partition, SIGNOFF PASS, 28 checks) and T21 (top, 28 checks passed) and the project's checks
-F6, K7 and W9 on commit `c986fb2`, with release 1.1's in the last column where they changed. T21's level check
-failed on the partition's report of P12, from before the top's RTL changed, and passed once P13 had run (T21L), so
-both levels pass every sign-off check on these layouts, but not in one whole run of the top. The runs were made in
-a working build, not from a clean checkout: no clean `make signoff` and no release run has been made on these layouts
-yet.
+Release 1.2 (commit `3f5b424`, below) is the signed-off release: the top gates its crossbar and exclusive monitor by
+their own activity (doc/spec.rst, Crossbar and monitor clock gates; record r17), beside the partition of release
+1.1. The table gives its figures, from one clean checkout of `3f5b424`: the whole sign-off runs P14 (partition) and
+T22 (top) of `make signoff`, the project's checks K8, F7, I9 and W10 of the same make, and the release runs R5 and
+R6 (record r18). Release 1.1's figures stand in the last column where they changed.
 
-| Target | Limit | Measured (main) | Margin | Run, commit | Release 1.1 |
+| Target | Limit | Release 1.2 | Margin | Run, commit | Release 1.1 |
 |---|---|---|---|---|---|
-| Clock, partition (routed, setup at SS, hold at FF) | 943 ps | +40.0 ps, TNS 0; hold +6.1 ps | 40.0 ps, 6.1 ps | P13, c986fb2 | same layout (P12) |
-| Clock, top (routed, setup at SS, hold at FF) | 943 ps | +18.2 ps, TNS 0; hold +10.1 ps | 18.2 ps, 10.1 ps | T21, c986fb2 | +19.2 ps, +9.0 ps (T18) |
-| Flat timing, both levels | 943 ps | +0.8 ps setup at SS, +6.1 ps hold at FF | 0.8 ps, 6.1 ps | F6, c986fb2 | +21.0 ps, +6.1 ps (F5) |
-| Top registers' mean clock latency at SS (own budget) | 435 ps | 454.9 ps | missed by 19.9 ps | F6, c986fb2 | 386.6 ps (F5) |
-| Partitions' registers against the top's mean at SS (own budget) | 15 ps | +19.3 ps (mean, flat) | missed by 4.3 ps | F6, c986fb2 | +6.5 ps (F5) |
-| Delay cells in front of the partitions' clock pins | none (the specification's clock structure) | 20 (3 or 4 a partition) | missed | L15, c986fb2 | 0 (T18) |
-| Read and write throughput, one port | 1000 beats per 1000 cycles | 1000 and 1000 | 0 | T21 bench, c986fb2 | same |
-| Partition cells (synthesis) | 23,000 estimate, size check 69,000 | 25,246 | | P12 | same |
-| Top own cells (synthesis) | 16,000 estimate (35,500 corrected, doc/spec.rst), size check 48,000 | 35,179 | 12,821 to the size check | T21, c986fb2 | 35,521 |
-| Partition die | at most 12,350 um2 | 12,349.8 um2 | 0.2 um2 | P12 | same |
-| Top die | at most 128,106 um2 | 128,105.4 um2 | 0.6 um2 | L15 | same |
-| Channels between partitions | at most 10 um | 9.774 um | 0.226 um | K7 | same |
-| SLVT share | at most 32% of instances | 0% | 32 points | K7 | same |
-| Scan chains, longest against the mean | at most +10% | +4.3% (2,227 against 2,135) | 5.7 points | K7 | +4.4% |
-| Static drop, partition, full load | 0.4% | 0.287% | 0.113 points | P12 | same |
-| Static drop, top, full load | 2.0% | 1.352% | 0.648 points | T21, c986fb2 | 1.352% (T18) |
-| DRC, sign-off deck, windows of 10 um checked | no marker beyond a stock block's | none in the 266 of 1,330 windows that T21 drew; router 0 violations | 1,064 windows not drawn on this layout | T21, c986fb2 | none (T18, D1, D2) |
-| Idle standard-cell power | 15% of full load | 7.7% (4.93 of 64.34 mW) | 7.3 points | W9, c986fb2 | 14.9% (W5) |
-| Two-port standard-cell power | 60% of full load | 59.96% (38.58 of 64.34 mW) | 0.04 points | W9, c986fb2 | 58.8% (W5) |
-| SRAM enables in idle cycles | none | none | | W9 | none |
-| Coverage, lines and branches | 90% | 99.7% and 98.9% top | 9.7 and 8.9 points | T21, c986fb2 | 99.7% and 98.9% top (T18) |
-| Mutants caught | 85% of all, 70% in control | top 29 of 30, 18 of 20 in control (one more proved equivalent) | 11.7 and 20 points | T21, c986fb2 | top 29 of 30, 19 of 20 (T18) |
-| Hold cells (own aim) | under 5% of placed cells | 6.3% partition, 10.0% top | missed | K7, c986fb2 | 6.3%, 7.1% (K6) |
-| Idle power (own aim of this pass) | 12% of full load | 7.7% | 4.3 points | W9 | |
-| Two-port power (own aim of this pass) | 55% of full load | 59.96% | missed by 4.96 points | W9, record r17 | |
+| Clock, partition (routed, setup at SS, hold at FF) | 943 ps | +40.0 ps, TNS 0; hold +6.1 ps | 40.0 ps, 6.1 ps | P14, 3f5b424 | same layout (P12) |
+| Clock, top (routed, setup at SS, hold at FF) | 943 ps | +18.2 ps, TNS 0; hold +10.1 ps | 18.2 ps, 10.1 ps | T22, 3f5b424 | +19.2 ps, +9.0 ps (T18) |
+| Flat timing, both levels | 943 ps | +0.8 ps setup at SS, +6.1 ps hold at FF | 0.8 ps, 6.1 ps | F7, 3f5b424 | +21.0 ps, +6.1 ps (F5) |
+| Top registers' mean clock latency at SS (own budget) | 435 ps | 454.9 ps | missed by 19.9 ps | F7, 3f5b424 | 386.6 ps (F5) |
+| Partitions' registers against the top's mean at SS (own budget) | 15 ps | +19.3 ps (mean, flat) | missed by 4.3 ps | F7, 3f5b424 | +6.5 ps (F5) |
+| Delay cells in front of the partitions' clock pins | none (the specification's clock structure) | 20 (3 or 4 a partition) | missed | K8, 3f5b424 | 0 (T18) |
+| Read and write throughput, one port | 1000 beats per 1000 cycles | 1000 and 1000 | 0 | T22 bench, 3f5b424 | same |
+| Partition cells (synthesis) | 23,000 estimate, size check 69,000 | 25,246 | | P14 | same |
+| Top own cells (synthesis) | 16,000 estimate (35,500 corrected, doc/spec.rst), size check 48,000 | 35,179 | 12,821 to the size check | T22, 3f5b424 | 35,521 |
+| Partition die | at most 12,350 um2 | 12,349.8 um2 | 0.2 um2 | P14 | same |
+| Top die | at most 128,106 um2 | 128,105.4 um2 | 0.6 um2 | T22 | same |
+| Channels between partitions | at most 10 um | 9.774 um | 0.226 um | K8 | same |
+| SLVT share | at most 32% of instances | 0% | 32 points | K8 | same |
+| Scan chains, longest against the mean | at most +10% | +4.3% (2,227 against 2,135) | 5.7 points | K8 | +4.4% |
+| Static drop, partition, full load | 0.4% | 0.287% | 0.113 points | P14 | same |
+| Static drop, top, full load | 2.0% | 1.349% | 0.651 points | T22, 3f5b424 | 1.352% (T18) |
+| Static drop, summed over both levels | 2.4% | 1.609% VDD, 1.636% VSS | 0.764 points | I9, 3f5b424 | 1.611%, 1.638% (I8) |
+| DRC, sign-off deck, windows of 10 um checked | no marker beyond a stock block's | none in the 366 of 1,330 windows drawn on this layout; router 0 violations | 964 windows not drawn on this layout | T22, D4 | none (T18, D1, D2) |
+| Idle standard-cell power | 15% of full load | 7.7% (4.93 of 64.34 mW) | 7.3 points | W10, 3f5b424 | 14.9% (W5) |
+| Two-port standard-cell power | 60% of full load | 59.96% (38.58 of 64.34 mW) | 0.04 points | W10, 3f5b424 | 58.8% (W5) |
+| SRAM enables in idle cycles | none | none | | W10 | none |
+| Coverage, lines and branches | 90% | 99.7% and 98.9% top | 9.7 and 8.9 points | T22, 3f5b424 | same (T18) |
+| Mutants caught | 85% of all, 70% in control | top 29 of 30, 18 of 20 in control (one more proved equivalent) | 11.7 and 20 points | T22, 3f5b424 | top 29 of 30, 19 of 20 (T18) |
+| Hold cells (own aim) | under 5% of placed cells | 6.3% partition, 10.0% top | missed | K8, 3f5b424 | 6.3%, 7.1% (K6) |
+| Idle power (own aim of this pass) | 12% of full load | 7.7% | 4.3 points | W10 | |
+| Two-port power (own aim of this pass) | 55% of full load | 59.96% | missed by 4.96 points | W10, records r17, r18 | |
 
 The power reports of the three workloads are in runs/power/ (power_summary.rst, with a table against release 1.1;
-power_breakdown.rst by class and unit), the drop maps in runs/ir/ (release 1.1's), the DRC window tables in
-runs/drc/ (release 1.1's layouts), and the run records in runs/ (runs.rst has the table of every run). CI runs C16 of
-commit `c986fb2` and C17 of commit `9bdab9c` passed 17 steps, 0 failed, from clean checkouts with an empty HOME
-(C17 in 16 minutes); later commits change only the README and the runs table.
+power_breakdown.rst by class and unit), the drop maps in runs/ir/ (release 1.1's; I9's figures differ by 0.002
+points), the DRC window tables in runs/drc/, and the run records in runs/ (runs.rst has the table of every run).
+CI runs C16 of commit `c986fb2` and C17 of commit `9bdab9c` passed 17 steps, 0 failed, from clean checkouts with
+an empty HOME (C17 in 16 minutes); the CI run of the commit that adds the release records is listed in the runs
+table once made.
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is commit `dfef583` (tag `v1.1`). From a clean checkout of it, with the locked limits beside it:
+Release 1.2 is commit `3f5b424` (tag `v1.2`). From one clean checkout of it, with the locked limits beside it and
+an empty build folder (record r18):
 
-- `make signoff` gave SIGNOFF PASS for both levels (P12, 28 checks, and T18, 29 checks) and every project check
-  passed (K6, F5, I8, W5), in 126 minutes. The figures it recorded equal those that runs/signoff.csv already held
-  from P11 and T17, so the checkout stayed clean.
-- `signoff run --release` gave SIGNOFF PASS for the partition (run R3, 29 checks, the record of P12's figures among
-  them, 21 minutes) and the top (run R4, 30 checks, the partition's level and the record among them, 80 minutes).
-- `make views`, `make views-check-selftest` and `make views-check` passed at both levels (run V7): every timing model
-  arc within 1.02 ps of flat timing at the pins then checked, and each of the five bad inputs failed as it must.
+- `make signoff` gave SIGNOFF PASS for both levels (P14, 28 checks, and T22, 29 checks) and every project check
+  passed (K8, F7, I9, W10), in 85 minutes after the layouts, which took 4. Its layouts equal those of the working
+  build (L15, P12) byte for byte. It rewrote one figure of runs/signoff.csv: the top's power, 241.04 mW in T21,
+  whose partitions' power had come from the partition's earlier run P12, is 240.60 mW in T22.
+- `signoff run --release` gave SIGNOFF PASS for the partition (run R5, 29 checks, 20 minutes) and the top (run R6, 30 checks, the partition's level and the record among them, 98 minutes).
+- `make views`, `make views-check-selftest` and `make views-check` passed at both levels (run V12): every model arc within 1.30 ps of flat timing at every port, in both modes at SS, TT and FF, and each of the six bad inputs failed as it must.
 
-Its figures: partition setup +40.0 ps and hold +6.1 ps, top setup +19.2 ps and hold +9.0 ps, flat +21.0 and +6.1 ps,
-drop 0.287% and 1.352% (summed 1.611% and 1.638% of 2.4%), idle 14.9% and two ports 58.8% of 65.8 mW. Release 1.0
-was commit `f293d03` (tag `v1.0`) with the layouts of P9 and T15.
+The aims of this pass that release 1.2 misses stay listed with their best figures and what limits them (record
+r18): the two-port share of 55% (59.96%, floor about 55.7%), top setup of +19.2 ps (+18.2 ps) and flat setup of
++21.0 ps (+0.8 ps).
+
+## Release 1.1 and 1.0
+
+Release 1.1 was commit `dfef583` (tag `v1.1`). From a clean checkout of it, `make signoff` gave SIGNOFF PASS for both
+levels (P12, 28 checks, and T18, 29 checks) with every project check passing (K6, F5, I8, W5), `signoff run
+--release` passed both levels (R3, R4), and the views passed their checks at the pins then checked (V7). Its figures:
+partition setup +40.0 ps and hold +6.1 ps, top setup +19.2 ps and hold +9.0 ps, flat +21.0 and +6.1 ps, drop 0.287%
+and 1.352% (summed 1.611% and 1.638% of 2.4%), idle 14.9% and two ports 58.8% of 65.8 mW. Release 1.0 was commit
+`f293d03` (tag `v1.0`) with the layouts of P9 and T15.
 
 ## Status
 
-Done in this pass (power recovery, on main after release 1.1):
+Done in this pass (power recovery, releases 1.1 to 1.2):
 
 - Where the idle power went, by class and unit at both levels (`make power-breakdown`, record r17): in release 1.1
   64% of the top's idle power clocked the 1,718 synthesis clock gates, and 90% of a partition's idle power lay
@@ -87,28 +94,32 @@ Done in this pass (power recovery, on main after release 1.1):
 - The timing models are checked at every port of both levels, in both modes, at SS, TT and FF, and the shift models
   leave out a hold arc that their constraints set false (doc/views.rst, runs V8 to V10). The models are raised where
   the model writer skips a path through an arc between two outputs of a cell, which made the top's models 11.41 ps
-  optimistic at `m3_axi_awready` in V10; with that, `make views-check` passes at both levels (run V11, within 1.30 ps).
+  optimistic at `m3_axi_awready` in V10; with that, `make views-check` passes at both levels (runs V11, V12).
 - CI installs only what it uses.
 
 Open:
 
-- Release 1.2 is not made: no clean `make signoff` and no `signoff run --release` on the new layouts, and no further
-  DRC draws on the new top layout (the top's DRC tables in runs/drc/ are release 1.1's).
-- The two-port power keeps 0.04 points to its 60% budget (59.96%, W9), against 1.2 points in release 1.1, and the
+- The two-port power keeps 0.04 points to its 60% budget (59.96%, W10), against 1.2 points in release 1.1, and the
   55% aim is missed: the floor with the present channel logic is about 55.7% (record r17). Two earlier layouts of
   this pass broke the budget (60.2% and 60.6%).
-- Top setup at sign-off is 1.0 ps short of release 1.1's (+18.2 against +19.2 ps) and flat setup fell from +21.0 to
-  +0.8 ps, at a partition output (s3_axi_rdata[4]) behind three hold cells. The gates' weak cells make the top's
-  gated registers come about 40 ps further ahead of the partitions at FF than at SS, and hold repair pads the ports
-  between the levels (record r17, specification Clock trees).
+- Top setup at sign-off is 1.0 ps short of release 1.1's (+18.2 against +19.2 ps), and flat setup fell from +21.0 to
+  +0.8 ps, at a partition output (`s3_axi_rdata[4]`) behind three hold cells. Run X3 (stronger slice gates) gave
+  +4.9 ps and was not taken (record r18).
+- Sign-off times an output delay with a reference pin against that register's late arrival for setup, the
+  optimistic side of the derate: at `s3_axi_rdata[4]` it reads +58.8 ps where the flow's timer reads -2.5 ps on the
+  same netlist with the partition's model and flat timing +0.8 ps (record r18). signoff/pending lists it as a row
+  whose reason starts with 'tool:', and flat timing stands in for the outputs' setup.
 - The top's registers arrive at 454.9 ps at SS (own budget 435 ps), the partitions 19.3 ps after them (budget 15 ps),
   with 20 delay cells in front of the partitions, and hold cells are 10.0% of the top's placed cells.
 - A partition with one clock gate per AXI skid entry (run X2) would halve its idle power, but was built by rewriting
-  the netlist and waits for gates in the RTL.
-- The partition's DRC windows 95, 104, 119 and 129 are still never drawn (6 further draws, seeds 48 to 53, drew none).
-- Three mutants survive the locked bench in T21 (15, 96, 109), the first two without changing anything at the ports
-  (below); 109, a push condition of the partition's B merge held at 1, is not traced yet.
-- signoff/pending lists these misses as rows of the project's own (the three survivors, the two-port aim); no sign-off check fails, so no row names one.
+  the netlist and waits for gates in the RTL; it would add about 0.3 points of two-port margin.
+- The partition's DRC windows 95, 104, 119 and 129 are still never drawn; the top's draws on the new layout (T22's and further seeds, run D4) reached 366 of its 1,330 windows so far (record r18, runs/drc/).
+- Three mutants survive the locked bench in T22 (15, 96, 109), the first two without changing anything at the ports
+  (below). 109 writes the B merge's page flags in every cycle; they feed only the partition's write error flag, so
+  only two write bursts outstanding together on port 1, one crossing a page and one not, with the error count read,
+  would show it.
+- signoff/pending lists these as rows of the project's own (the three survivors, the two-port aim, the outputs'
+  reference timing); no sign-off check fails, so no row names one.
 
 RTL freeze was declared at commit `d88b72e`. Later RTL changes need a reason from a report, a review or a failing
 test; the widened scan ports (commit `2c3d2f5`) were one, for scan balance, and the clock gates of the top in this
@@ -125,7 +136,7 @@ Known weaknesses:
   registers was not caught by it, and no proof covers them (doc/testplan.rst). The channel and port gates rest on
   the review and the locked bench alone.
 - In release 1.1 three mutants survived without changing anything at the ports under inputs that the specification
-  allows, and two of them survive T21's draw too: the
+  allows, and two of them survive T21's and T22's draws too: the
   reset of the register block's `err_q` (the partitions' error flags are 0 by the second of the 16 reset cycles),
   `last_drain` (the read that waits through a drain is taken at the edge that ends the drain's one-cycle wake, as
   `check_drain_end_wake` shows, so only clock power changes) and, in release 1.1's draw, the credit term of the AW queue's
@@ -139,10 +150,9 @@ Known weaknesses:
   design. The runs pass as they stand.
 - The partition's scan order by leaf and the placement's first stitch share a few lines of the same shape
   (`flow/common/scan_leaf_order.tcl`, `flow/common/scan_stitch.tcl`).
-- The power breakdown loads libraries, netlists and parasitics with about 28 lines of the same code as the power
-  script (`scripts/power_breakdown.tcl`, `scripts/power.tcl`), the sizing loop of the partitions' delay cells has
-  the shape of the root's (`flow/common/clock_tree.tcl`), and the monitor's bench repeats the shape of a few RTL
-  blocks (the write range of a piece, the crossbar's port decode).
+- The sizing loop of the partitions' delay cells has the shape of the root's (`flow/common/clock_tree.tcl`), and the
+  monitor's bench repeats the shape of a few RTL blocks (the write range of a piece, the crossbar's port decode).
+  The power and breakdown scripts now read the design through one procedure (`scripts/power_design.tcl`).
 
 ## Use
 
