@@ -1,7 +1,7 @@
 Hydrus-BSR integration
 ======================
 
-Hydrus-BSR is delivered as the hard block ``hydrus_bsr``, 340.362 x 376.380 um in ASAP7, which holds six copies of the hardened partition ``hbsr_port``. Its function, ports and registers are given in the Hydrus-BSR specification and the Hydrus-BSR interface document. This manual gives what the chip needs to place, clock, reset, supply and test the block. Measured figures come from run V7, the views that ``make views`` built for release 1.1 from the layouts of runs P12 (partition) and T18 (top) and their sign-off parasitics, unless another run is named, and they change with each layout.
+Hydrus-BSR is delivered as the hard block ``hydrus_bsr``, 340.362 x 376.380 um in ASAP7, which holds six copies of the hardened partition ``hbsr_port``. Its function, ports and registers are given in the Hydrus-BSR specification and the Hydrus-BSR interface document. This manual gives what the chip needs to place, clock, reset, supply and test the block. Measured figures come from run V12, the views that ``make views`` built for release 1.2 (commit ``3f5b424``) from the layouts of runs P14 (partition) and T22 (top) and their sign-off parasitics, unless another run is named, and they change with each layout.
 
 
 Views and corners
@@ -68,42 +68,42 @@ Every port budget counts from the mean clock arrival at the block's registers, n
      - Latest register (ps)
    * - ``noc_clk``
      - SS
-     - 379.0
-     - 166.9
-     - 419.8
+     - 447.2
+     - 231.2
+     - 502.0
    * - ``noc_clk``
      - TT
-     - 291.4
-     - 133.4
-     - 323.8
+     - 347.9
+     - 186.5
+     - 380.2
    * - ``noc_clk``
      - FF
-     - 241.9
-     - 113.8
-     - 269.0
+     - 290.9
+     - 158.5
+     - 311.4
    * - ``pclk``
      - SS
-     - 52.4
-     - 49.9
-     - 54.9
+     - 79.8
+     - 76.0
+     - 82.9
    * - ``pclk``
      - TT
-     - 39.8
-     - 37.8
-     - 41.6
+     - 61.2
+     - 57.8
+     - 63.6
    * - ``pclk``
      - FF
-     - 32.6
-     - 30.9
-     - 34.1
+     - 50.7
+     - 47.5
+     - 52.7
 
-The mean counts the top's own registers. The earliest and latest registers of ``noc_clk`` include the partitions' registers, whose own mean lies 231.6, 171.7 and 138.3 ps behind the partition's clock pin at SS, TT and FF. The block's sign-off drives each clock pin with a BUFx4 of the kit. On the layout of run T13 that moved the mean about 22 ps later at SS (453.8 ps against 431.5 ps from an ideal edge), and the shift has not been measured on later layouts.
+The mean counts the top's own registers. The earliest and latest registers of ``noc_clk`` include the partitions' registers, whose own mean lies 231.3, 172.0 and 138.8 ps behind the partition's clock pin at SS, TT and FF. The block's sign-off drives each clock pin with a BUFx4 of the kit. In flat timing of release 1.2 (run F7) that puts the mean at 454.9 ps at SS and 294.8 ps at FF, 7.7 and 3.9 ps later than from an ideal edge.
 
 The block expects the following of each clock source.
 
 * The jitter of the source and the skew between the chip's registers and the block's mean arrival stay within the clock uncertainty that the block was signed off with, 30 ps for setup and 8 ps for hold.
-* The pin is driven at least as strongly as by a BUFx4 of the kit. The pins load 15.0 fF (``noc_clk``) and 4.3 fF (``pclk``) at SS.
-* High and low pulses are at least 137 and 184 ps on ``noc_clk`` and 69 and 59 ps on ``pclk`` at SS, the models' pulse width limits at an ideal edge. The limits change with the slew at the pin, and the models give them for the slew in use.
+* The pin is driven at least as strongly as by a BUFx4 of the kit. The pins load 2.4 fF (``noc_clk``) and 6.6 fF (``pclk``) at SS.
+* High and low pulses are at least 139 and 189 ps on ``noc_clk`` and 71 and 65 ps on ``pclk`` at SS, the models' pulse width limits at an ideal edge. The limits change with the slew at the pin, and the models give them for the slew in use.
 * Both clocks run while either reset is asserted.
 
 
@@ -209,11 +209,11 @@ Every signal pin lies on the die edge. Exact shapes are in the LEF.
      - M4, M6
    * - ``m1_axi_*``
      - east
-     - 188.3 to 223.6
+     - 188.3 to 226.0
      - M4, M6
    * - ``m2_axi_*``
      - east
-     - 151.5 to 188.2
+     - 148.1 to 188.2
      - M4, M6
    * - ``m3_axi_*``
      - east
@@ -249,7 +249,7 @@ The block has one supply pair, VDD and VSS. Their pins in the LEF are the top's 
    * - pad
      - 16 um, centred on the bump, above M9. Three M9 straps of each supply pass under every pad, and the pad must land by vias only on the three of its own supply.
 
-Static IR drop must stay within 3% per rail at 1.25 times full-load power, 2.4% at full-load power. Of the 2.4% the top takes 2.0% from the bumps to the partitions' supply pins, and each partition 0.4% from its pins to its cells. The block's sign-off feeds each bump at the nominal supply, so the drop in the package and the bumps comes on top and belongs to the chip. The drops of both levels at full-load power on the layouts of runs P9 and T15 are given in the README (Status), and their maps in runs/ir.
+Static IR drop must stay within 3% per rail at 1.25 times full-load power, 2.4% at full-load power. Of the 2.4% the top takes 2.0% from the bumps to the partitions' supply pins, and each partition 0.4% from its pins to its cells. The block's sign-off feeds each bump at the nominal supply, so the drop in the package and the bumps comes on top and belongs to the chip. The drops of both levels at full-load power on the layouts of release 1.2 (runs P14, T22 and I9) are given in the README (Status). The maps in runs/ir are those of release 1.1 (run I8), whose summed drops lie 0.002 points above those of I9.
 
 
 Scan
@@ -264,11 +264,11 @@ The block has 31 scan chains, each in one clock domain, between ``scan_in[30:0]`
    * - Scan ports
      - Chains
      - Clock
-     - Flops a chain (runs P9 and T15)
+     - Flops a chain (run K8)
    * - 0, 1, 2, 28, 29, 30
      - the top's own
      - ``noc_clk``
-     - 2,089 to 2,090
+     - 2,101 to 2,102
    * - 3
      - the top's own, the register block
      - ``pclk``
@@ -314,8 +314,8 @@ Known limitations
 -----------------
 
 * The kit's SRAM (``fakeregfile_128x64``) has a typical model only, which the block uses at every corner with twice the on-chip variation of the cells. Every timing figure through the 30 SRAMs is therefore an estimate, among them the partition's internal setup and hold at SS and FF and the minimum period in the models. The drop figures and the power budgets take each SRAM at 1.5 mW at full rate, also an estimate.
-* The timing models are written from the sign-off parasitics with the level flat, and ``make views-check`` holds them to flat timing of both levels within 2 ps at every port, in both modes at SS, TT and FF. On the views of this manual (release 1.1) the partition passes within 0.53 ps and the top's models are 2.29 ps optimistic at ``m0_axi_awready`` at FF, and its shift models ask 374 ps of hold on ``presetn`` against ``noc_clk``, which the constraints set false (run V8). On the layouts after release 1.1, with the crossbar gated (run V10), the top's models asked 11.41 ps less setup than flat timing at ``m3_axi_awready``, through an arc between two outputs of a full adder that the model writer does not follow; the models are now raised there (doc/views.rst), and run V11 found every arc of both levels within 1.30 ps of flat timing.
-* The timing models leave out path exceptions that have ``-to`` or ``-through``. The clock-to-clock bounds lie inside the block, but in ``shift`` the model of the top has a setup and hold arc from ``presetn`` to ``noc_clk`` that the constraints do not ask for. ``presetn`` is asynchronous to ``noc_clk`` there.
+* The timing models are written from the sign-off parasitics with the level flat, and ``make views-check`` holds them to flat timing of both levels within 2 ps at every port. The model writer leaves out a path through an arc between two outputs of a cell (the full adder's ``CON`` to ``SN``), so the models are raised where flat timing finds such a path (Hydrus-BSR views document). In release 1.1 this left the top's models 2.29 ps optimistic at ``m0_axi_awready`` at FF (run V8). In release 1.2 the correction raises the setup of ``m3_axi_awready`` by up to 11.41 ps at SS. In run V12 every arc of both levels lies within 1.30 ps of flat timing at every port, in both modes at SS, TT and FF.
+* The timing models leave out path exceptions that have ``-to`` or ``-through``. The clock-to-clock bounds lie inside the block. The one arc that this adds, a hold of ``presetn`` against ``noc_clk`` in the top's ``shift`` models that the constraints set false, is removed once the model is written.
 * The three SPEF files of a level hold the sign-off run's one extraction, since the kit has one set of extraction rules.
 * The timing models hold no power or noise data.
 * The physical netlist has not been through LVS, and the top's abstract has not been placed in a design above it.
