@@ -32,5 +32,10 @@ drc-windows-selftest:
 	@$(PYTHON) -c 'import sys, klayout.db as db; layout = db.Layout(); layout.read(sys.argv[1]); \
 	  layout.read(sys.argv[2]); layout.write(sys.argv[3])' $(BUILD)/signoff/hbsr_port/drc/window0.gds \
 	  $(BUILD)/signoff/hbsr_port/drc/window1.gds $(DRC_BAD)/drc/window0.gds
+	@cp $(BUILD)/signoff/hbsr_port/report.json $(DRC_BAD)/report.json
 	@$(call must_fail,window table with two windows in one file,$(DRC_BAD).log,MISS drc windows: .* fit 0 windows,\
 	  $(PYTHON) scripts/drc_windows.py --runs bad=$(DRC_BAD) --out $(DRC_BAD)/windows.txt)
+	@rm -rf $(DRC_BAD)_unjudged && mkdir -p $(DRC_BAD)_unjudged/drc
+	@cp $(BUILD)/signoff/hbsr_port/drc/window0.gds $(DRC_BAD)_unjudged/drc/window0.gds
+	@$(call must_fail,window table with a run that has no passing drc check,$(DRC_BAD)_unjudged.log,MISS drc windows: bad has no passing drc check,\
+	  $(PYTHON) scripts/drc_windows.py --runs bad=$(DRC_BAD)_unjudged --out $(DRC_BAD)_unjudged/windows.txt)

@@ -8,6 +8,7 @@ window of the die's grid, with 1 um to spare.
 """
 
 import argparse
+import json
 import math
 import sys
 from pathlib import Path
@@ -81,6 +82,14 @@ def main():
     lines = []
     for entry in args.runs:
         label, _, folder = entry.partition("=")
+        # a draw counts only once its deck has run through every window and passed
+        try:
+            status = json.loads(Path(folder, "report.json").read_text())["checks"]["drc"]["status"]
+        except (OSError, ValueError, KeyError, TypeError):
+            status = None
+        if status != "pass":
+            print(f"MISS drc windows: {label} has no passing drc check in {folder}/report.json")
+            return 1
         files = sorted(Path(folder, "drc").glob("window*.gds"))
         if not files:
             print(f"MISS drc windows: no window GDS in {folder}/drc")
