@@ -327,21 +327,44 @@ timer, which passes at +0.8 ps, stands in for the outputs' setup, and signoff/pe
 of the project's own. The top's inputs are timed alike by both (late for setup), so the top's setup of +18.2 ps
 stands on the pessimistic side.
 
-DRC windows of the top
-----------------------
+DRC windows
+-----------
 
-The sign-off DRC draws 266 of the top's 1,330 windows of 10 um, the same ones on each run of ``make signoff``, and
-``--seed`` draws others (record r16). The top's layout changed after release 1.1, so its earlier draws (T18, D1, D2)
-no longer count. On the layout of release 1.2, T22's draw and the further seeds of run D4, each in a folder of its own
-on the working build (whose DEF equals T22's), reached these windows:
+The sign-off DRC draws 266 of the top's 1,330 windows of 10 um and 36 of the partition's 130, the same ones on each
+run of ``make signoff``, and ``--seed`` draws others (record r16). A draw counts only where its run's report says the
+drc check passed (``scripts/drc_windows.py``). The top's layout changed after release 1.1, so its earlier draws (T18,
+D1, D2) no longer count. On the layout of release 1.2, T22's draw and six further seeds of run D4, each in a folder
+of its own on the working build (whose DEF equals T22's), reached these windows:
 
 .. code-block:: text
 
    T22      266 of 1330, 266 new, union  266
    seed1    266 of 1330, 100 new, union  366
+   seed2    266 of 1330,  80 new, union  446
+   seed3    266 of 1330,  61 new, union  507
+   seed4    266 of 1330,  71 new, union  578
+   seed13   266 of 1330,  57 new, union  635
+   seed17   266 of 1330,  56 new, union  691
 
-Every draw passed, with no marker outside the rules that stock blocks break too. ``runs/drc/hydrus_bsr_windows.txt``
-(``scripts/drc_windows.py``) lists each draw's windows and those never drawn; at release 1.1 it held the draws of
-T17's layout, which record r16 describes. Each top draw took 60 to 75 minutes on three cores beside other runs.
-The partition's layout is that of release 1.1, so its 126 of 130 windows drawn (record r16) stand; windows 95, 104,
-119 and 129 were never drawn.
+The top's 639 other windows were never drawn; ``runs/drc/hydrus_bsr_windows.txt`` lists them. Each top draw took 60
+to 85 minutes on three cores beside other runs. Three further draws (seeds 5, 14 and 18) stopped with an error when
+the disk filled, and do not count.
+
+The partition's layout is that of release 1.1, so its earlier draws stand (P12's default and seeds 1 to 53 of D1 and
+D3, 126 of 130 windows). Run D5 added seeds 55 to 60 in full, none of them new, and then screened seeds 200 to 311:
+each run was stopped once its windows had been cut, unless it drew one of the four windows that no run had drawn, and
+only the six that did were run to the end (200, 204, 216, 229, 255 and 308). With these the partition's 130 windows
+have all been through the deck:
+
+.. code-block:: text
+
+   P14      36 of 130, union  36
+   seed1    36 of 130, 23 new, union  59
+   seed47   36 of 130,  1 new, union 126
+   seed200  36 of 130,  1 new, union 127 (window 104)
+   seed204  36 of 130,  1 new, union 128 (window 95)
+   seed255  36 of 130,  1 new, union 129 (window 129)
+   seed308  36 of 130,  1 new, union 130 (window 119)
+
+Every draw that counts passed, with no marker outside the rules that stock blocks break too. Seed 54 of D3 had been
+stopped after 6 of its 36 windows and was never counted; the tables now refuse a run without a passing drc check.

@@ -1384,8 +1384,30 @@ Synthesis runs give cells instead.
      - 
      - 
      - 0
-     - seed 1 so far: 266 windows, 100 new; with T22's draw 366 of 1,330; no marker beyond the stock rules
+     - seeds 1 to 4, 13 and 17, 266 windows each; with T22's draw 691 of 1,330; no marker beyond the stock rules; seeds 5, 14 and 18 stopped when the disk filled
      - r18, runs/drc
+   * - D5
+     - 3f5b424 on P14
+     - partition
+     - sign-off DRC, seeds 55 to 60 in full, seeds 200 to 311 screened by their windows
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - seeds 200, 204, 216, 229, 255 and 308 run to the end; windows 104, 95, 129 and 119 drawn; 130 of 130
+     - r18, runs/drc
+   * - C18
+     - 9236101
+     - both
+     - CI from a clean checkout
+     -
+     -
+     -
+     -
+     -
+     - 17 steps passed, 22 minutes beside the DRC draws of D4
+     - this table
 
 Runs T1 to T6 were made from the working tree on top of the commit named, with the change that the record
 describes and that was committed next. T1 used the 70.2 um spine and 20 um east column, T2 as well, T3 onwards the
@@ -1461,4 +1483,5 @@ and electrical checks of the sign-off. P14 and T22 are one ``make signoff`` on a
 release 1.2, whose own checks K8, flat timing F7, drop maps I9 and workload power W10 ran in the same make and
 repeated K7, F6 and W9; R5 and R6 are the release runs of both levels on the same checkout, started while that make
 ran (R6 once P14 had passed), and V12 built and checked its views after it. D4 ran further seeds of the top's
-sign-off DRC on the working build, whose layout equals T22's.
+sign-off DRC on the working build, whose layout equals T22's, and D5 further seeds of the partition's on the layout of P14,
+stopping each screened seed once its windows were cut unless it drew a window that no run had drawn. C18 is the CI run of commit 9236101, which adds the records of release 1.2.

@@ -37,7 +37,7 @@ R6 (record r18). Release 1.1's figures stand in the last column where they chang
 | Static drop, partition, full load | 0.4% | 0.287% | 0.113 points | P14 | same |
 | Static drop, top, full load | 2.0% | 1.349% | 0.651 points | T22, 3f5b424 | 1.352% (T18) |
 | Static drop, summed over both levels | 2.4% | 1.609% VDD, 1.636% VSS | 0.764 points | I9, 3f5b424 | 1.611%, 1.638% (I8) |
-| DRC, sign-off deck, windows of 10 um checked | no marker beyond a stock block's | none in the 366 of 1,330 windows drawn on this layout; router 0 violations | 964 windows not drawn on this layout | T22, D4 | none (T18, D1, D2) |
+| DRC, sign-off deck, windows of 10 um checked | no marker beyond a stock block's | none in the 691 of 1,330 windows drawn on this layout (partition: all 130); router 0 violations | 639 top windows not drawn on this layout | T22, D4, D5 | none (T18, D1, D2) |
 | Idle standard-cell power | 15% of full load | 7.7% (4.93 of 64.34 mW) | 7.3 points | W10, 3f5b424 | 14.9% (W5) |
 | Two-port standard-cell power | 60% of full load | 59.96% (38.58 of 64.34 mW) | 0.04 points | W10, 3f5b424 | 58.8% (W5) |
 | SRAM enables in idle cycles | none | none | | W10 | none |
@@ -50,9 +50,8 @@ R6 (record r18). Release 1.1's figures stand in the last column where they chang
 The power reports of the three workloads are in runs/power/ (power_summary.rst, with a table against release 1.1;
 power_breakdown.rst by class and unit), the drop maps in runs/ir/ (release 1.1's; I9's figures differ by 0.002
 points), the DRC window tables in runs/drc/, and the run records in runs/ (runs.rst has the table of every run).
-CI runs C16 of commit `c986fb2` and C17 of commit `9bdab9c` passed 17 steps, 0 failed, from clean checkouts with
-an empty HOME (C17 in 16 minutes); the CI run of the commit that adds the release records is listed in the runs
-table once made.
+CI run C18 of commit `9236101`, which adds the release records, passed 17 steps, 0 failed, from a clean checkout with
+an empty HOME in 22 minutes; later commits change only documents and records.
 
 ## Release 1.2
 
@@ -96,6 +95,9 @@ Done in this pass (power recovery, releases 1.1 to 1.2):
   the model writer skips a path through an arc between two outputs of a cell, which made the top's models 11.41 ps
   optimistic at `m3_axi_awready` in V10; with that, `make views-check` passes at both levels (runs V11, V12).
 - CI installs only what it uses.
+- Every window of the partition has been through the sign-off DRC (run D5, screened seeds), and the window tables
+  count a draw only where its run's drc check passed.
+- The integration manual gives the figures of release 1.2's views (V12).
 
 Open:
 
@@ -113,7 +115,8 @@ Open:
   with 20 delay cells in front of the partitions, and hold cells are 10.0% of the top's placed cells.
 - A partition with one clock gate per AXI skid entry (run X2) would halve its idle power, but was built by rewriting
   the netlist and waits for gates in the RTL; it would add about 0.3 points of two-port margin.
-- The partition's DRC windows 95, 104, 119 and 129 are still never drawn; the top's draws on the new layout (T22's and further seeds, run D4) reached 366 of its 1,330 windows so far (record r18, runs/drc/).
+- The top's DRC draws on the new layout (T22's and six further seeds, run D4) reached 691 of its 1,330 windows; 639
+  were never drawn (record r18, runs/drc/). The partition's 130 windows have all been drawn (run D5).
 - Three mutants survive the locked bench in T22 (15, 96, 109), the first two without changing anything at the ports
   (below). 109 writes the B merge's page flags in every cycle; they feed only the partition's write error flag, so
   only two write bursts outstanding together on port 1, one crossing a page and one not, with the error count read,
