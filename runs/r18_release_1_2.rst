@@ -308,7 +308,10 @@ was again an initiator input into a partition (``s2_axi_wvalid`` into ``u_port2`
 brought that partition's clock pin 9.8 ps earlier than the worst partition's pin in L15 (1156.6 against 1166.4 ps at
 the next edge), and its model asked 4.6 ps more setup at the sharper edge there (100.0 against 95.4 ps), while the
 input's reference register came 11.0 ps earlier (481.0 against 492.0 ps). The stronger gates moved the top's
-registers and the balance of the trunk together, and the input window into the partitions lost 13 ps. Not taken.
+registers and the balance of the trunk together, and the input window into the partitions lost 13 ps. Flat timing of
+X3 (the partition's sign-off parasitics of P14 beside the top's of X3) gave +6.3 ps of setup at SS, against +0.8 ps
+for L15, at an initiator input into a partition rather than at the read data outputs, and +6.1 ps of hold at FF. The
+stronger gates help the outputs but cost the inputs about as much at sign-off, so X3 was not taken.
 
 The top's outputs: sign-off and the flow's timer
 ------------------------------------------------

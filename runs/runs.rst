@@ -1307,7 +1307,7 @@ Synthesis runs give cells instead.
      - +9.9
      - 
      - 0
-     - flow +11.3 ps at the tree stage (L15 +9.5); worst an initiator input into a partition; not taken
+     - flow +11.3 ps at the tree stage (L15 +9.5); worst an initiator input into a partition; flat +6.3 ps setup SS, +6.1 ps hold FF; not taken
      - r18
    * - P14
      - 3f5b424
@@ -1408,6 +1408,17 @@ Synthesis runs give cells instead.
      -
      - 17 steps passed, 22 minutes beside the DRC draws of D4
      - this table
+   * - C19
+     - 403d5b4
+     - both
+     - CI from a clean checkout
+     -
+     -
+     -
+     -
+     -
+     - 17 steps passed, 17 minutes
+     - this table
 
 Runs T1 to T6 were made from the working tree on top of the commit named, with the change that the record
 describes and that was committed next. T1 used the 70.2 um spine and 20 um east column, T2 as well, T3 onwards the
@@ -1484,4 +1495,5 @@ release 1.2, whose own checks K8, flat timing F7, drop maps I9 and workload powe
 repeated K7, F6 and W9; R5 and R6 are the release runs of both levels on the same checkout, started while that make
 ran (R6 once P14 had passed), and V12 built and checked its views after it. D4 ran further seeds of the top's
 sign-off DRC on the working build, whose layout equals T22's, and D5 further seeds of the partition's on the layout of P14,
-stopping each screened seed once its windows were cut unless it drew a window that no run had drawn. C18 is the CI run of commit 9236101, which adds the records of release 1.2.
+stopping each screened seed once its windows were cut unless it drew a window that no run had drawn. C18 is the CI run of commit 9236101, which adds the records of release 1.2, and C19 that of commit 403d5b4, which adds
+the DRC draws.

@@ -50,8 +50,8 @@ R6 (record r18). Release 1.1's figures stand in the last column where they chang
 The power reports of the three workloads are in runs/power/ (power_summary.rst, with a table against release 1.1;
 power_breakdown.rst by class and unit), the drop maps in runs/ir/ (release 1.1's; I9's figures differ by 0.002
 points), the DRC window tables in runs/drc/, and the run records in runs/ (runs.rst has the table of every run).
-CI run C18 of commit `9236101`, which adds the release records, passed 17 steps, 0 failed, from a clean checkout with
-an empty HOME in 22 minutes; later commits change only documents and records.
+CI runs C18 of commit `9236101` (the release records) and C19 of commit `403d5b4` (the DRC draws) passed 17 steps,
+0 failed, from clean checkouts with an empty HOME (C19 in 17 minutes); later commits change only documents.
 
 ## Release 1.2
 
@@ -106,7 +106,7 @@ Open:
   this pass broke the budget (60.2% and 60.6%).
 - Top setup at sign-off is 1.0 ps short of release 1.1's (+18.2 against +19.2 ps), and flat setup fell from +21.0 to
   +0.8 ps, at a partition output (`s3_axi_rdata[4]`) behind three hold cells. Run X3 (stronger slice gates) gave
-  +4.9 ps and was not taken (record r18).
+  +6.3 ps flat but +4.9 ps at sign-off and was not taken (record r18).
 - Sign-off times an output delay with a reference pin against that register's late arrival for setup, the
   optimistic side of the derate: at `s3_axi_rdata[4]` it reads +58.8 ps where the flow's timer reads -2.5 ps on the
   same netlist with the partition's model and flat timing +0.8 ps (record r18). signoff/pending lists it as a row
