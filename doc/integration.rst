@@ -46,14 +46,14 @@ Clocks
      - partitions, crossbar, exclusive monitor, noc side of the registers
    * - ``pclk``
      - west edge
-     - 10 ns
+     - a period from 10 ns, the signed-off period, to 14 ns
      - APB side of the registers, asynchronous to ``noc_clk``
    * - shift
      - both clock pins
      - 10 ns
      - scan shift, driven by the tester on ``noc_clk`` and ``pclk``
 
-The top's tree takes ``noc_clk`` from its pin to the spine, the east column and the clock pin of each partition, where a second tree inside the partition starts behind the partition's root clock gate. ``pclk`` has a small tree of its own in the register block. The two clocks have no phase relation, and every value that crosses between them does so through a handshake. The crossings assume a ``pclk`` of about 70 MHz or faster (Hydrus-BSR specification, Resets).
+The top's tree takes ``noc_clk`` from its pin to the spine, the east column and the clock pin of each partition, where a second tree inside the partition starts behind the partition's root clock gate. ``pclk`` has a small tree of its own in the register block. The two clocks have no phase relation, and every value that crosses between them does so through a handshake. The ``pclk`` periods of the table come from the crossings (Hydrus-BSR specification, Resets).
 
 Every port budget counts from the mean clock arrival at the block's registers, not from the clock pin. The chip's tree must therefore reach the block's clock pin earlier than the registers that the block talks to, by the block's mean insertion delay. The timing models carry the insertion delay in their clock arcs. The table gives the latency from the clock pin with an ideal edge, as in the models (the model sessions of ``make views`` print the means, and the earliest and latest register are the models' clock tree arcs).
 

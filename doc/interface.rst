@@ -126,7 +126,7 @@ The initiator ports ``s<N>_axi_`` (N = 0 to 5) and the partition's ``s_axi_`` ca
      - 128
      - in
      - out
-     -
+     - all 128 bits pass unchanged, whatever the size and strobes
    * - ``wstrb``
      - 16
      - in
@@ -206,7 +206,7 @@ The initiator ports ``s<N>_axi_`` (N = 0 to 5) and the partition's ``s_axi_`` ca
      - 128
      - out
      - in
-     -
+     - all 128 bits pass unchanged, whatever the size and strobes
    * - ``rresp``
      - 2
      - out
@@ -478,18 +478,18 @@ Acceptance
    * - Output
      - Low while any of these holds
    * - ``s_axi_awready``, ``s_axi_arready``
-     - the port is in reset, ``cfg_valid`` is low, ``cfg_drain`` is high, the order queue of that direction is full, its skid register is full
+     - the port is in reset, ``cfg_valid`` is low, ``cfg_drain`` is high, its skid register is full (two bursts, which it reaches once the order queue is full)
    * - ``s_axi_wready``
      - the port is in reset, ``cfg_valid`` is low, no AW burst accepted before this cycle has W beats still due, its skid register is full
 
-W beats are accepted only for a burst whose AW has been accepted, in AW order. The port counts the AW bursts accepted less the W bursts ended by their last beat, and ``s_axi_wready`` is registered from that count after the cycle's handshakes, so the first W beat of a burst is taken one cycle after its AW at the earliest. Tracker entries, slots, credits and a held piece only delay acceptance or issue and never change a result. While a piece is held by the same-ID rule, younger bursts of the same direction at that port wait behind it.
+A port holds at most 38 accepted reads and 68 accepted writes unanswered. W beats are accepted only for a burst whose AW has been accepted, in AW order. The port counts the AW bursts accepted less the W bursts ended by their last beat, and ``s_axi_wready`` is registered from that count after the cycle's handshakes, so the first W beat of a burst is taken one cycle after its AW at the earliest. Tracker entries, slots, credits and a held piece only delay acceptance or issue and never change a result. While a piece is held by the same-ID rule, younger bursts of the same direction at that port wait behind it.
 
 Each channel arbitrates AR and AW round-robin over the six ports, so a waiting piece is granted after at most five grants to other ports. Each port receives at most one R and one B beat per cycle, with channels served round-robin.
 
 Pieces at the channel ports
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Every burst reaches the channel ports as the pieces of the specification's split rules, each on the channel that owns its address. A piece carries the fields of the AXI ports table. Different pieces of one burst may be served in any order and on different channels. A burst that crosses 4 KB sends no piece.
+Every burst reaches the channel ports as the pieces of the specification's split rules, each on the channel that owns its address. Bursts are split whatever AxCACHE, so a Non-modifiable burst is cut and a WRAP burst sent as INCR pieces, which AXI4 does not allow for Non-modifiable transactions. A piece carries the fields of the AXI ports table. Different pieces of one burst may be served in any order and on different channels. A burst that crosses 4 KB sends no piece.
 
 Response order
 ~~~~~~~~~~~~~~
@@ -539,11 +539,11 @@ The monitor in the spine holds 16 reservations of {port, AXI ID, address, total 
    * - Event
      - Action
    * - exclusive read granted
-     - Sets a reservation. It overwrites the entry of the same {port, AXI ID}, else takes a free entry, else replaces the oldest. Its OKAY beats return EXOKAY.
+     - Sets a reservation. It overwrites the entry of the same {port, AXI ID}, else takes a free entry, else replaces the oldest. An entry that is set again becomes the youngest. Its OKAY beats return EXOKAY.
    * - exclusive write granted
      - Passes if an entry of its {port, AXI ID} holds the same address and total bytes, and then clears that entry. A passed write is performed. A failed one goes to the channel with every strobe low, clears only the entry of its {port, AXI ID} and is not treated as a write. The partition receives the result on ``spn_x`` before the B.
    * - other write granted
-     - Clears every reservation whose bytes overlap those of the piece, by address and length, whatever the strobes. A passed exclusive write counts as such a write for the other reservations.
+     - Clears every reservation whose bytes overlap those of the piece, whatever the strobes: the bytes that AXI4 gives its beats, from its address to the end of its last beat, and for a FIXED piece the one beat at its address. A passed exclusive write counts as such a write for the other reservations.
    * - exclusive read waiting
      - Granted only when the channel has no write outstanding (AW grants less B responses). No new write is granted on the channel while it waits, nor at the edge after its grant.
    * - exclusive write granted, after it
@@ -629,14 +629,14 @@ No port accepts a transfer while the logic behind it is in reset. An AXI ready o
      - AXI ports
      - APB port and registers
    * - ``noc_rst_n`` alone
-     - Every ``noc_clk`` register resets. Transfers accepted before the reset are never answered. Every ready output (``s*_axi_*ready``, ``m*_axi_rready``, ``m*_axi_bready``) stays low until the pclk side has sent CTRL again and the noc copy is valid, and the granule is then the pclk CTRL value. A channel port's ``rready`` and ``bready`` stay low longer, until the channel first sends a request, since they are registered in the channel slice, which sleeps until then. Reservations are cleared.
+     - Every ``noc_clk`` register resets. Transfers accepted before the reset are never answered. Every ready output (``s*_axi_*ready``, ``m*_axi_rready``, ``m*_axi_bready``) stays low until the pclk side has sent CTRL again and the noc copy is valid, and the granule is then the pclk CTRL value. A channel port's ``rready`` and ``bready`` stay low until a piece for the channel first reaches the spine, which can be up to 7 cycles before the request appears at the channel port, since they are registered in the channel slice, which sleeps until then. Reservations are cleared.
      - Transfers continue. BUSY rises when a snapshot shows the noc copy invalid, about 45 ``noc_clk`` and 7 ``pclk`` cycles after the reset begins, and stays 1 until the resent CTRL is applied, so a CTRL write meanwhile gets PSLVERR. A CTRL write accepted before BUSY rises is sent and applied like any other. The counters restart at 0, and a snapshot read may return the count from before the reset for up to 64 ``pclk`` cycles.
    * - ``presetn`` alone
      - Traffic continues and the live configuration is unchanged.
-     - Every ``pclk`` register resets. ``apb_pready`` is low while the reset is asserted and until the pclk copy of CTRL has been reloaded from the noc copy. A CTRL write in flight when the reset asserts is applied or dropped as a whole, and the reload returns the value that is live. The snapshots refresh from the noc side.
+     - Every ``pclk`` register resets. ``apb_pready`` is low while the reset is asserted and until the pclk copy of CTRL has been reloaded from the noc copy. A CTRL write in flight when the reset asserts is applied or dropped as a whole. After ``presetn``, CTRL follows the noc side while BUSY is 1, so a write in flight can still change it; its value is final once BUSY reads 0. The snapshots refresh from the noc side.
    * - both
      - As for ``noc_rst_n`` alone. The granule is 256 B (CTRL reset value).
-     - As for ``presetn`` alone, except that the noc copy is not valid. Whenever the pclk side leaves reset while the noc copy is not valid, it keeps CTRL at its reset value and sends it.
+     - As for ``presetn`` alone, except that the noc copy is not valid. After ``presetn``, ``apb_pready`` stays low until the noc side has left its reset and answered a snapshot, however long ``noc_rst_n`` lasts. Whenever the pclk side leaves reset while the noc copy is not valid, it keeps CTRL at its reset value and sends it.
 
 An access that starts in the first cycle after a reset ends waits with its valid held (or with ``apb_pready`` low) and then completes normally.
 

@@ -59,9 +59,9 @@ Every unit has a ``*_busy`` output that is the OR of the unit's own registers an
 Data flow
 ~~~~~~~~~
 
-Reads. An AR burst takes an entry of the read order queue when it is accepted. The read splitter then cuts it into pieces one at a time, in acceptance order. A piece waits for a free read tracker entry and for one reassembly slot per beat, taken in split order from the ring, and then enters the AR queue of its channel. It is sent to the spine when that channel has an AR credit. Its beats return on ``spn_r`` with the tracker index, and each is written to the slot that the entry's pointer names. The output stage reads the ring head whenever it has room, in the order of the read order queue, so R bursts leave in acceptance order and are never interleaved. A 256-beat burst streams through the ring in 16 pieces.
+Reads. An AR burst takes an entry of the read order queue when the splitter takes it from the port's skid register. The read splitter then cuts it into pieces one at a time, in acceptance order. A piece waits for a free read tracker entry and for one reassembly slot per beat, taken in split order from the ring, and then enters the AR queue of its channel. It is sent to the spine when that channel has an AR credit. Its beats return on ``spn_r`` with the tracker index, and each is written to the slot that the entry's pointer names. The output stage reads the ring head whenever it has room, in the order of the read order queue, so R bursts leave in acceptance order and are never interleaved. A 256-beat burst streams through the ring in 16 pieces.
 
-Writes. An AW burst takes an entry of the write order queue when it is accepted, and the port takes W beats only for bursts whose AW it has accepted. The write splitter cuts the burst as for reads. A piece is allocated a write tracker entry and one write buffer slot per beat, taken in order from the ring, and its W beats are written to those slots as they arrive. Once its last beat is written, the piece is pushed to the AW queue of its channel, and the W order queue of that channel is pushed in the same cycle. A channel that has granted a piece therefore never waits for the initiator. The spine pulls the granted beats at most one per cycle per port. The B of each piece returns on ``spn_b``, and B merge answers the burst once its W beats are complete and every piece has answered.
+Writes. An AW burst takes an entry of the write order queue when the splitter takes it from the port's skid register, and the port takes W beats only for bursts whose AW it has accepted. The write splitter cuts the burst as for reads. A piece is allocated a write tracker entry and one write buffer slot per beat, taken in order from the ring, and its W beats are written to those slots as they arrive. Once its last beat is written, the piece is pushed to the AW queue of its channel, and the W order queue of that channel is pushed in the same cycle. A channel that has granted a piece therefore never waits for the initiator. The spine pulls the granted beats at most one per cycle per port. The B of each piece returns on ``spn_b``, and B merge answers the burst once its W beats are complete and every piece has answered.
 
 Spine
 ~~~~~
@@ -120,7 +120,7 @@ Split rules
    * - crossing 4 KB
      - Not sent. It is answered with SLVERR in its place in the response order.
 
-A piece counts beats and not bytes, so narrow bursts obey the 16-beat end as well. A WRAP container is at most 256 B and aligned, and a FIXED burst is at most 16 beats, so both already obey the INCR rule. The granule is never under 256 B and every granule boundary is also a 256 B boundary. The granule therefore never moves the end of a piece and only selects the piece's channel, which is address bits [g+1:g] with g = 8 + granule code.
+Bursts are split whatever AxCACHE, so a Non-modifiable burst is cut and a WRAP burst sent as INCR pieces, which AXI4 does not allow for Non-modifiable transactions. A piece counts beats and not bytes, so narrow bursts obey the 16-beat end as well. A WRAP container is at most 256 B and aligned, and a FIXED burst is at most 16 beats, so both already obey the INCR rule. The granule is never under 256 B and every granule boundary is also a 256 B boundary. The granule therefore never moves the end of a piece and only selects the piece's channel, which is address bits [g+1:g] with g = 8 + granule code.
 
 The 16-beat end is needed because the response path from the spine has no back-pressure. Every beat in flight must own a reserved slot, and a piece must fit the 128-beat ring.
 
@@ -175,8 +175,8 @@ Slot and tracker lifetimes
      - Freed
    * - read order queue
      - ``RD_ORDER_DEPTH``
-     - AR burst accepted
-     - last R beat handshaked
+     - AR burst taken from the skid register
+     - burst moved to the output stage
    * - read tracker entry
      - ``TRACKER_DEPTH``
      - piece allocated
@@ -187,8 +187,8 @@ Slot and tracker lifetimes
      - beat read into the output stage
    * - write order queue
      - ``WR_ORDER_DEPTH``
-     - AW burst accepted
-     - B handshaked
+     - AW burst taken from the skid register
+     - B taken into the response register
    * - write buffer slot
      - 128
      - piece allocated, one per beat
@@ -250,7 +250,7 @@ Clocking
      - 943 ps
      - partitions, crossbar, monitor, noc side of ``hbsr_regs``
    * - ``pclk``
-     - 10 ns, asynchronous to ``noc_clk``
+     - a period from 10 ns, the signed-off period, to 14 ns, asynchronous to ``noc_clk``
      - APB side of ``hbsr_regs``
    * - shift
      - 10 ns on both clock ports
@@ -343,7 +343,7 @@ The top gates its crossbar and its exclusive monitor by their own activity, with
 
 The request buffers take the ``spn_ar`` and ``spn_aw`` pieces, which have no back-pressure, so they stay on the free-running clock and are the channel's wake. Each buffer's entry sits behind one clock gate of its own (``hbsr_clk_gate`` in ``hbsr_xbar_req``), opened by the push, because with the gates that synthesis adds on about seven bits each, the free-running tree drove about 520 gates of the 48 buffers in every cycle (1.45 mW of the top's 2.63 mW in idle, run W6). A buffer hands on its entry only at an edge that reaches the gated logic, since the grant that pops it and loads the credit pulse is qualified by the channel's enable. The exclusive read waiting flag follows the buffers on the free-running clock, so writes are held from the same edge as without gates. The slot counter runs free so that the channels' slots stay in step.
 
-A channel counts the reads that it has sent and not yet answered with a last beat, in 8 bits as it counts writes until their B (at most 6 x 32 pieces). A last beat lowers the count only when the count is above zero and its ID names a port, because a beat of an ID that was never sent lies outside the interface. The R and B skids are therefore clocked whenever a beat may come, and ``m_rready`` and ``m_bready`` never take a beat past a closed gate. A W beat arrives only for a pull in flight, and ``m_awready``, ``m_arready`` and ``m_wready`` matter only while the output register that they answer is valid. A monitor result arrives only for an exclusive write, which holds ``excl_block`` and an entry of its channel's W order FIFO. Two inputs reach gated registers while their gate may be closed: ``cfg_valid``, which the skids' registered ``in_ready`` follows, and ``cfg_granule``, which the monitor's per-reservation channel follows. A sleeping skid keeps ``in_ready`` low after ``cfg_valid`` rises until its channel first wakes, which is at a grant and so before any R or B can come. The monitor wakes for the whole drain, in which the granule changes.
+A channel counts the reads that it has sent and not yet answered with a last beat, in 8 bits as it counts writes until their B (at most 6 x 32 pieces). A last beat lowers the count only when the count is above zero and its ID names a port, because a beat of an ID that was never sent lies outside the interface. The R and B skids are therefore clocked whenever a beat may come, and ``m_rready`` and ``m_bready`` never take a beat past a closed gate. A W beat arrives only for a pull in flight, and ``m_awready``, ``m_arready`` and ``m_wready`` matter only while the output register that they answer is valid. A monitor result arrives only for an exclusive write, which holds ``excl_block`` and an entry of its channel's W order FIFO. Two inputs reach gated registers while their gate may be closed: ``cfg_valid``, which the skids' registered ``in_ready`` follows, and ``cfg_granule``, which the monitor's per-reservation channel follows. A sleeping skid keeps ``in_ready`` low after ``cfg_valid`` rises until its channel first wakes, when a piece for the channel first reaches the spine, up to 7 cycles before the request appears at the channel port and so before any R or B can come. The monitor wakes for the whole drain, in which the granule changes.
 
 The port arbiters stay on the free-running clock. A skid commits a beat to port p at edge n only if its candidate named p after edge n - 1, which is port p's wake term, so the data registers of port p are clocked at edge n + 1, where they take the beat with ``r_valid`` or ``b_valid``. A port slice therefore wakes in time and costs no cycle.
 
@@ -377,7 +377,7 @@ In scan shift every gate is open. In capture, the enable registers are scan flop
 Crossings
 ~~~~~~~~~
 
-The granule and the other controls cross from ``pclk`` to ``noc_clk`` through a request and acknowledge handshake with the value held stable, and counters and status return the same way. Request and acknowledge pass through two-flop synchronizers (``hbsr_sync``). The data of a crossing and every asynchronous input are bounded by a maximum delay of one ``noc_clk`` period without clock latency, with no hold check. The bound is safe because the control reaches the receiving side at least two of its cycles after the data is launched, and one ``noc_clk`` period is shorter than two cycles of either clock. No multicycle or false path is used inside one clock.
+The granule and the other controls cross from ``pclk`` to ``noc_clk`` through a request and acknowledge handshake with the value held stable, and counters and status return the same way. Request and acknowledge pass through two-flop synchronizers (``hbsr_sync``). The data of a crossing, and ``noc_rst_n``, are bounded by a maximum delay of one ``noc_clk`` period, and ``presetn`` by 10 ns, without clock latency and with no hold check. The bound is safe because the control reaches the receiving side at least two of its cycles after the data is launched, and one ``noc_clk`` period is shorter than two cycles of either clock. No multicycle or false path is used inside one clock.
 
 The configuration handshake runs at a drain point. The noc side raises ``cfg_drain``, waits 8 cycles (``DRAIN_GUARD``) and then for every port's ``sts_idle``, applies the granule and ``cfg_valid`` to all ports in one cycle, and releases ``cfg_drain`` one cycle later. A port must lower ``sts_idle`` within those 8 cycles if it accepts a burst as the drain begins. The status handshake runs all the time. One round takes about 7 pclk cycles, so a snapshot is at most about 10 pclk cycles old when it is read. After every CTRL transfer the next snapshot must show the value live at the noc side, or the value is sent again.
 
@@ -403,7 +403,7 @@ Resets
 
 Both clocks must run during reset. Every control register is reset directly, and every payload register is written before it is read, so one edge clears every pipeline behind a synchronizer.
 
-The crossings do not rely on the reset lengths. The pclk side holds the CTRL value from its request until it has seen the acknowledge fall, so the noc side can capture it in any cycle after its own reset. The noc side's snapshot hold register has no reset, because the pclk side may still be copying it. After its reset the noc side answers no snapshot request for 32 ``noc_clk`` cycles (``SNAP_GUARD``), and an acknowledge that the pclk side synchronized before the reset is acted on within 3 pclk edges. The hold register therefore stays stable for at least 16 + 32 - 3 = 45 ``noc_clk`` cycles (42 ns) against the 30 ns of three pclk cycles. This holds for a ``pclk`` of about 70 MHz or faster, and ``SNAP_GUARD`` must grow for a slower ``pclk``. A request cut short by ``presetn`` lasts at least one pclk period, about 10 ``noc_clk`` cycles, so the noc side sees it whole and completes it, and the pclk side then reloads the result. The noc side also synchronizes the ``presetn`` pin and takes a new request only 40 ``noc_clk`` cycles (``APB_GUARD``) after it sees the pin high. The pclk registers are reset only once the pin has passed their synchronizer, up to three pclk edges, so from a random start with both resets at their minimum lengths the noc side would otherwise leave its reset first and take a request from pclk registers that were not yet reset. The bench runs pass from all-ones and from random register starts.
+The pclk side holds the CTRL value from its request until it has seen the acknowledge fall, so the noc side can capture it in any cycle after its own reset. The snapshot crossing relies on the minimum length of ``noc_rst_n``, as follows. The noc side's snapshot hold register has no reset, because the pclk side may still be copying it. After its reset the noc side answers no snapshot request for 32 ``noc_clk`` cycles (``SNAP_GUARD``), and an acknowledge that the pclk side synchronized before the reset is acted on within 3 pclk edges. The hold register therefore stays stable for at least 16 + 32 - 3 = 45 ``noc_clk`` cycles (42.4 ns) against three pclk cycles, which is why the ``pclk`` period must not exceed 14 ns (Clocking); ``SNAP_GUARD`` must grow for a slower ``pclk``. A request cut short by ``presetn`` lasts at least one pclk period, about 10 ``noc_clk`` cycles, so the noc side sees it whole and completes it. After ``presetn``, CTRL follows the noc side while BUSY is 1, so a write in flight can still change it; its value is final once BUSY reads 0. The noc side also synchronizes the ``presetn`` pin and takes a new request only 40 ``noc_clk`` cycles (``APB_GUARD``) after it sees the pin high. The pclk registers are reset only once the pin has passed their synchronizer, up to three pclk edges, so from a random start with both resets at their minimum lengths the noc side would otherwise leave its reset first and take a request from pclk registers that were not yet reset. The bench runs pass from all-ones and from random register starts.
 
 The seven ``noc_rst_n`` synchronizers sample one pin and may release on edges one apart. No partition accepts a transfer until ``cfg_valid`` is high, and the spine raises it only after its own release and a full handshake with the pclk side. By then every synchronizer has released.
 
@@ -644,7 +644,7 @@ The round trip is 96 + 3 + 24 = 123 cycles, which 31 entries cover at four beats
 
 As built, the throughput run gives 1000 read and 1000 write beats per 1,000 cycles, and it measures the read pipeline at 18 cycles against the budget of 24.
 
-An order-queue entry lives longer than a tracker entry by the cycles from acceptance to split and from the output stage to the handshake. ``RD_ORDER_DEPTH`` is 32. In the read path's unit testbench it gives 1000 beats per 1,000 cycles at the 96-cycle channel and keeps that rate up to a channel latency of 120 cycles, where the 32 tracker entries become the limit. With 16 entries the rate was 629. ``WR_ORDER_DEPTH`` is 64, because a write's entry lives until its B. At the longest round trip tried in the write path's unit testbench (a 110-cycle answer after a 10-cycle grant), 32 entries gave 955 beats per 1,000 cycles and 64 gave 977. Both depths are powers of two, because the queue pointers wrap at their width.
+An order-queue entry lives longer than a tracker entry by the cycles from the skid register to the split and, for a read, until the burst moves to the output stage. ``RD_ORDER_DEPTH`` is 32. In the read path's unit testbench it gives 1000 beats per 1,000 cycles at the 96-cycle channel and keeps that rate up to a channel latency of 120 cycles, where the 32 tracker entries become the limit. With 16 entries the rate was 629. ``WR_ORDER_DEPTH`` is 64, because a write's entry lives until its B is taken into the response register. At the longest round trip tried in the write path's unit testbench (a 110-cycle answer after a 10-cycle grant), 32 entries gave 955 beats per 1,000 cycles and 64 gave 977. Both depths are powers of two, because the queue pointers wrap at their width.
 
 With every port sending to random channels, a channel carries about 0.75 R and 0.55 to 0.70 W beats per cycle in the crossbar's unit testbench, because a port takes at most one beat per cycle in each direction and W follows the AW order of each channel.
 
