@@ -11,6 +11,7 @@ set_mode layout
 read_sdc_strict $::env(SDC)
 add_modes $other_modes
 set_dont_use $dont_use
+unset_dont_use $hold_cells
 source $platform/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 

@@ -6,7 +6,7 @@ set macro_lefs [list $::env(PARTITION_DIR)/hbsr_port.lef]
 set macro_libs [list $::env(PARTITION_DIR)/hbsr_port_CORNER.lib $::env(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib]
 set supply_nets {VDD VSS}
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* ICG*}
-# hold repair may use the kit's delay cells, as in the partition
+# every stage that repairs hold may use the kit's delay cells, as in the partition
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
 # outline
