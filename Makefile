@@ -96,6 +96,7 @@ signoff: hbsr_port-final hydrus_bsr-final
 	signoff run signoff/hbsr_port.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/hbsr_port || status=1; \
 	signoff run signoff/hydrus_bsr.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/hydrus_bsr || status=1; \
 	$(MAKE) checks CHECK_STAGE=final || status=1; \
+	$(MAKE) cell-classes-stages-selftest || status=1; \
 	$(MAKE) signoff-checks || status=1; \
 	exit $$status
 

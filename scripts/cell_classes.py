@@ -2,8 +2,12 @@
 """Count a level's cells from synthesis to the final netlist by the step that added them.
 
 The flow's steps name the cells that they add, so each added instance is classed by its name.
-Hold cells are also classed by the pins that their chains end on. An instance that no class
-names, or a line of an instance that cannot be read, fails the count.
+Hold cells are also classed by the pins that their chains end on and by their cell. Given the
+netlists of the stages that repair hold (--stage NAME=NETLIST, in flow order), each hold cell is
+given to the earliest stage from which every later stage's netlist holds an instance of its name;
+a cell whose name a stage removed and added again within one stage counts for the earlier one.
+An instance that no class names, a hold cell that the last stage's netlist lacks, or a line of an
+instance that cannot be read, fails the count.
 """
 
 import argparse
@@ -112,13 +116,54 @@ def hold_endpoints(instances):
     return counts
 
 
+def cell_kind(master):
+    if master.startswith("HB"):
+        return "delay cells"
+    if master.startswith("BUF"):
+        return "buffers"
+    return "other cells"
+
+
+KINDS = ("delay cells", "buffers", "other cells")
+
+
+def hold_by_stage(final, stages, level):
+    """(stage, kind) -> count for the hold cells of the final netlist"""
+    names = [(name, set(read_netlist(path))) for name, path in stages]
+    counts = Counter()
+    missing = []
+    for name, (master, _) in final.items():
+        if added_class(name) != "hold repair":
+            continue
+        stage = None
+        for label, present in reversed(names):
+            if name not in present:
+                break
+            stage = label
+        if stage is None:
+            missing.append(name)
+        else:
+            counts[(stage, cell_kind(master))] += 1
+    if missing:
+        raise SystemExit(f"MISS cell classes {level}: {len(missing)} hold cells that the last stage's netlist "
+                         f"({names[-1][0]}) lacks, such as " + ", ".join(plain(name) for name in missing[:5]))
+    return counts
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("synthesis")
     parser.add_argument("final")
     parser.add_argument("--level", required=True)
+    parser.add_argument("--stage", action="append", default=[], metavar="NAME=NETLIST",
+                        help="netlist of a stage that repairs hold, in flow order")
     parser.add_argument("--out")
     args = parser.parse_args()
+    stages = []
+    for item in args.stage:
+        if "=" not in item:
+            raise SystemExit(f"MISS cell classes: --stage {item} is not NAME=NETLIST")
+        stages.append(tuple(item.split("=", 1)))
 
     synthesized = read_netlist(args.synthesis)
     final = read_netlist(args.final)
@@ -154,6 +199,20 @@ def main():
     lines.append(f"hold cells {args.level} by the pins that their chains end on:")
     for label, count in hold.most_common():
         lines.append(f"  {label:36s} {count:8d}")
+    kinds = Counter(cell_kind(master) for name, (master, _) in final.items() if added_class(name) == "hold repair")
+    lines.append(f"hold cells {args.level} by cell:")
+    for kind in KINDS:
+        masters = Counter(master for name, (master, _) in final.items()
+                          if added_class(name) == "hold repair" and cell_kind(master) == kind)
+        detail = ", ".join(f"{master.split('_ASAP7')[0]} {count}" for master, count in sorted(masters.items()))
+        lines.append(f"  {kind:36s} {kinds[kind]:8d}" + (f"   ({detail})" if detail else ""))
+    if stages:
+        by_stage = hold_by_stage(final, stages, args.level)
+        lines.append(f"hold cells {args.level} by the stage that added them: "
+                     + ", ".join(KINDS) + ", all")
+        for stage, _ in stages:
+            row = [by_stage[(stage, kind)] for kind in KINDS]
+            lines.append(f"  {stage:36s} " + " ".join(f"{count:8d}" for count in row) + f" {sum(row):8d}")
     share = 100.0 * added["hold repair"] / placed
     lines.append(f"hold cells {args.level}: {added['hold repair']} of {placed} placed cells, {share:.1f}%")
     text = "\n".join(lines)

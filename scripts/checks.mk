@@ -106,13 +106,42 @@ partition-check-selftest: $(TOP_LAYOUT) $(PORT_LAYOUT)
 	    $(addprefix --lef ,$(PARTITION_LEFS)))
 
 # cells added from synthesis to the netlist of the stage, by the step that added them
-cell-classes-port: $(PORT_DIR)/synth.v $(PORT_NETLIST)
-	@mkdir -p $(CHECKS_DIR)
-	@$(PYTHON) scripts/cell_classes.py $^ --level hbsr_port --out $(CHECKS_DIR)/cell_classes_hbsr_port_$(CHECK_STAGE).txt
+# On the final netlists the hold cells are also counted by the stage that added them, from
+# the netlist of each stage that repairs hold, and by their cell.
+PORT_HOLD_STAGES = cts grt route
+TOP_HOLD_STAGES = cts grt route eco
+ifeq ($(CHECK_STAGE),final)
+PORT_STAGE_NETLISTS = $(foreach stage,$(PORT_HOLD_STAGES),$(PORT_DIR)/stages/$(stage).v)
+TOP_STAGE_NETLISTS = $(foreach stage,$(TOP_HOLD_STAGES),$(TOP_DIR)/stages/$(stage).v)
+endif
 
-cell-classes-top: $(TOP_DIR)/synth.v $(TOP_NETLIST)
+$(PORT_DIR)/stages/%.v: $(PORT_DIR)/%.odb scripts/stage_netlist.tcl
+	@mkdir -p $(@D)
+	@OUT_DIR=$(abspath $(PORT_DIR)) STAGE=$* $(PNR) scripts/stage_netlist.tcl > $(@D)/$*.log 2>&1 || { tail -20 $(@D)/$*.log; exit 1; }
+
+$(TOP_DIR)/stages/%.v: $(TOP_DIR)/%.odb scripts/stage_netlist.tcl
+	@mkdir -p $(@D)
+	@OUT_DIR=$(abspath $(TOP_DIR)) STAGE=$* $(PNR) scripts/stage_netlist.tcl > $(@D)/$*.log 2>&1 || { tail -20 $(@D)/$*.log; exit 1; }
+
+cell-classes-port: $(PORT_DIR)/synth.v $(PORT_NETLIST) $(PORT_STAGE_NETLISTS)
 	@mkdir -p $(CHECKS_DIR)
-	@$(PYTHON) scripts/cell_classes.py $^ --level hydrus_bsr --out $(CHECKS_DIR)/cell_classes_hydrus_bsr_$(CHECK_STAGE).txt
+	@$(PYTHON) scripts/cell_classes.py $(PORT_DIR)/synth.v $(PORT_NETLIST) --level hbsr_port \
+	  $(foreach stage,$(PORT_STAGE_NETLISTS),--stage $(basename $(notdir $(stage)))=$(stage)) \
+	  --out $(CHECKS_DIR)/cell_classes_hbsr_port_$(CHECK_STAGE).txt
+
+cell-classes-top: $(TOP_DIR)/synth.v $(TOP_NETLIST) $(TOP_STAGE_NETLISTS)
+	@mkdir -p $(CHECKS_DIR)
+	@$(PYTHON) scripts/cell_classes.py $(TOP_DIR)/synth.v $(TOP_NETLIST) --level hydrus_bsr \
+	  $(foreach stage,$(TOP_STAGE_NETLISTS),--stage $(basename $(notdir $(stage)))=$(stage)) \
+	  --out $(CHECKS_DIR)/cell_classes_hydrus_bsr_$(CHECK_STAGE).txt
+
+# the stages' attribution on the final netlist, with the last stage that repairs hold left out
+.PHONY: cell-classes-stages-selftest
+cell-classes-stages-selftest: $(TOP_DIR)/synth.v $(TOP_DIR)/final.v $(foreach stage,$(TOP_HOLD_STAGES),$(TOP_DIR)/stages/$(stage).v)
+	@mkdir -p $(CHECKS_DIR)
+	@$(call must_fail,cell classes with the ECO stage's netlist left out,$(CHECKS_DIR)/stages_left_out.log,MISS cell classes,\
+	  $(PYTHON) scripts/cell_classes.py $(TOP_DIR)/synth.v $(TOP_DIR)/final.v --level hydrus_bsr \
+	    $(foreach stage,$(filter-out eco,$(TOP_HOLD_STAGES)),--stage $(stage)=$(TOP_DIR)/stages/$(stage).v))
 
 cell-classes-selftest: $(PORT_DIR)/synth.v $(PORT_NETLIST)
 	@mkdir -p $(CHECKS_DIR)
