@@ -1,7 +1,7 @@
 Hydrus-BSR integration
 ======================
 
-Hydrus-BSR is delivered as the hard block ``hydrus_bsr``, 340.362 x 376.380 um in ASAP7, which holds six copies of the hardened partition ``hbsr_port``. Its function, ports and registers are given in the Hydrus-BSR specification and the Hydrus-BSR interface document. This manual gives what the chip needs to place, clock, reset, supply and test the block. Measured figures come from run V12, the views that ``make views`` built for release 1.2 (commit ``3f5b424``) from the layouts of runs P14 (partition) and T22 (top) and their sign-off parasitics, unless another run is named, and they change with each layout.
+Hydrus-BSR is delivered as the hard block ``hydrus_bsr``, 340.362 x 376.380 um in ASAP7, which holds six copies of the hardened partition ``hbsr_port``. Its function, ports and registers are given in the Hydrus-BSR specification and the Hydrus-BSR interface document. This manual gives what the chip needs to place, clock, reset, supply and test the block. Measured figures come from run V13, the views that ``make views`` built for release 1.3 (commit ``a289a65``) from the layouts of runs P15 (partition) and T23 (top) and their sign-off parasitics, unless another run is named, and they change with each layout.
 
 
 Views and corners
@@ -97,7 +97,7 @@ Every port budget counts from the mean clock arrival at the block's registers, n
      - 47.5
      - 52.7
 
-The mean counts the top's own registers. The earliest and latest registers of ``noc_clk`` include the partitions' registers, whose own mean lies 231.3, 172.0 and 138.8 ps behind the partition's clock pin at SS, TT and FF. The block's sign-off drives each clock pin with a BUFx4 of the kit. In flat timing of release 1.2 (run F7) that puts the mean at 454.9 ps at SS and 294.8 ps at FF, 7.7 and 3.9 ps later than from an ideal edge.
+The mean counts the top's own registers. The earliest and latest registers of ``noc_clk`` include the partitions' registers, whose own mean lies 231.3, 172.0 and 138.8 ps behind the partition's clock pin at SS, TT and FF. The block's sign-off drives each clock pin with a BUFx4 of the kit. In flat timing of release 1.3 (run F8) that puts the mean at 454.9 ps at SS and 294.8 ps at FF, 7.7 and 3.9 ps later than from an ideal edge.
 
 The block expects the following of each clock source.
 
@@ -249,7 +249,7 @@ The block has one supply pair, VDD and VSS. Their pins in the LEF are the top's 
    * - pad
      - 16 um, centred on the bump, above M9. Three M9 straps of each supply pass under every pad, and the pad must land by vias only on the three of its own supply.
 
-Static IR drop must stay within 3% per rail at 1.25 times full-load power, 2.4% at full-load power. Of the 2.4% the top takes 2.0% from the bumps to the partitions' supply pins, and each partition 0.4% from its pins to its cells. The block's sign-off feeds each bump at the nominal supply, so the drop in the package and the bumps comes on top and belongs to the chip. The drops of both levels at full-load power on the layouts of release 1.2 (runs P14, T22 and I9) are given in the README (Status). The maps in runs/ir are those of release 1.1 (run I8), whose summed drops lie 0.002 points above those of I9.
+Static IR drop must stay within 3% per rail at 1.25 times full-load power, 2.4% at full-load power. Of the 2.4% the top takes 2.0% from the bumps to the partitions' supply pins, and each partition 0.4% from its pins to its cells. The block's sign-off feeds each bump at the nominal supply, so the drop in the package and the bumps comes on top and belongs to the chip. The drops of both levels at full-load power on the layouts of release 1.3 (runs P15, T23 and I10) are given in the README (Targets). The maps in runs/ir are those of release 1.1 (run I8), whose summed drops lie 0.002 points above those of I10.
 
 
 Scan
@@ -264,7 +264,7 @@ The block has 31 scan chains, each in one clock domain, between ``scan_in[30:0]`
    * - Scan ports
      - Chains
      - Clock
-     - Flops a chain (run K8)
+     - Flops a chain (run K9)
    * - 0, 1, 2, 28, 29, 30
      - the top's own
      - ``noc_clk``
@@ -314,7 +314,7 @@ Known limitations
 -----------------
 
 * The kit's SRAM (``fakeregfile_128x64``) has a typical model only, which the block uses at every corner with twice the on-chip variation of the cells. Every timing figure through the 30 SRAMs is therefore an estimate, among them the partition's internal setup and hold at SS and FF and the minimum period in the models. The drop figures and the power budgets take each SRAM at 1.5 mW at full rate, also an estimate.
-* The timing models are written from the sign-off parasitics with the level flat, and ``make views-check`` holds them to flat timing of both levels within 2 ps at every port. The model writer leaves out a path through an arc between two outputs of a cell (the full adder's ``CON`` to ``SN``), so the models are raised where flat timing finds such a path (Hydrus-BSR views document). In release 1.1 this left the top's models 2.29 ps optimistic at ``m0_axi_awready`` at FF (run V8). In release 1.2 the correction raises the setup of ``m3_axi_awready`` by up to 11.41 ps at SS. In run V12 every arc of both levels lies within 1.30 ps of flat timing at every port, in both modes at SS, TT and FF.
+* The timing models are written from the sign-off parasitics with the level flat, and ``make views-check`` holds them to flat timing of both levels within 2 ps at every port. The model writer leaves out a path through an arc between two outputs of a cell (the full adder's ``CON`` to ``SN``), so the models are raised where flat timing finds such a path (Hydrus-BSR views document). In release 1.1 this left the top's models 2.29 ps optimistic at ``m0_axi_awready`` at FF (run V8). In release 1.3 the correction raises the setup of ``m3_axi_awready`` by up to 11.42 ps at SS. In run V13 every arc of both levels lies within 1.30 ps of flat timing at every port, in both modes at SS, TT and FF.
 * The timing models leave out path exceptions that have ``-to`` or ``-through``. The clock-to-clock bounds lie inside the block. The one arc that this adds, a hold of ``presetn`` against ``noc_clk`` in the top's ``shift`` models that the constraints set false, is removed once the model is written.
 * The three SPEF files of a level hold the sign-off run's one extraction, since the kit has one set of extraction rules.
 * The timing models hold no power or noise data.

@@ -281,7 +281,7 @@ Every register of a level is clocked through one tree built from that level's cl
      - three buffers over about 310 um of wire (Clock trees, At the top). After routing, at SS: 31 ps to the middle buffer, 72 ps across it and its 106 um branches, and 53 to 73 ps from a column's buffer to its pins, 155 ps to the middle column's pins and 175 ps to the outer ones.
    * - top registers, mean
      - at most 435 ps
-     - the latest partition pin plus the partition's own tree (231.3 ps at SS in the views of release 1.2), which the top's registers are balanced to
+     - the latest partition pin plus the partition's own tree (231.3 ps at SS in the views of release 1.3), which the top's registers are balanced to
    * - paths between the levels
      - at most 30 ps of derate at SS
      - their clocks part at the middle buffer's output, about 100 ps after the pin and at most 300 ps before the registers, and 0.1 x 300 = 30 ps. These come out of the 150 ps that the spine's 450 ps port budget keeps beyond its wire (Port budgets), and flat timing of both levels measures them.

@@ -201,5 +201,5 @@ less at SS), which is the cause described above under the model's correction. Ru
 layouts with that correction (up to 11.41 ps at ``m3_axi_awready``), and ``make views-check`` and ``make
 views-check-selftest`` passed at both levels: every model within 0.53 ps of flat timing at the partition (SS, 0.46 ps
 TT, 0.38 ps FF) and 1.30 ps at the top (SS, ``scan_out[26]`` late; 0.61 ps TT, 0.78 ps FF), in both modes, the pin and
-constraints checks as in V10, and each of the six bad inputs of the selftest failed as it must. Run V12 built and checked the views again on the clean checkout of release 1.2 (commit ``3f5b424``, the layouts of P14 and T22, which equal those of V11) with the same figures. The mean clock arrival at the top's registers in these views is 447.2 ps at SS, 347.9 ps at TT
+constraints checks as in V10, and each of the six bad inputs of the selftest failed as it must. Run V12 built and checked the views again on the clean checkout of release 1.2 (commit ``3f5b424``, the layouts of P14 and T22, which equal those of V11) with the same figures. Run V13 did so on the clean checkout of release 1.3 (commit ``a289a65``, the layouts of P15 and T23, whose top differs only in the cells that its last repair changed and their wires), again with the same figures, and a correction of up to 11.42 ps at ``m3_axi_awready``. The mean clock arrival at the top's registers in these views is 447.2 ps at SS, 347.9 ps at TT
 and 290.9 ps at FF.

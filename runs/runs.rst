@@ -1419,6 +1419,116 @@ Synthesis runs give cells instead.
      -
      - 17 steps passed, 17 minutes
      - this table
+   * - L16
+     - 385468c
+     - top
+     - both levels to GDS in the working build, cell classes with the stage netlists
+     - +9.5 flow
+     - 0
+     - +10.7 flow
+     -
+     -
+     - the layout of release 1.2's flow; 6,200 hold cells, 5,729 delay cells and 471 buffers; the ECO stage's 56 all BUFx2
+     - r19
+   * - L17
+     - 477be0d
+     - top
+     - the top again from placement with the ECO stage's delay cells freed, working build
+     - +8.3 flow
+     - 0
+     - +10.7 flow
+     -
+     -
+     - final DEFs equal to P15's and T23's; 6,200 hold cells, 6,159 delay cells and 41 buffers; the ECO stage's 56 all delay cells
+     - r19
+   * - P15
+     - a289a65
+     - partition
+     - make signoff from a clean checkout, whole sign-off, PASS
+     - +40.0
+     - 0
+     - +6.1
+     - 0
+     - 0
+     - 28 checks; the layout of P14; drop 0.287%, 36.56 mW
+     - README, r19
+   * - T23
+     - a289a65
+     - top
+     - make signoff from a clean checkout, whole sign-off, PASS
+     - +18.2
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - 29 checks, levels on P15; drop 1.349%, 240.57 mW; cells 8,933.2 um2; mutants 29 of 30, 18 of 20
+     - README, r19
+   * - K9, F8, I10, W11
+     - a289a65 on P15 and T23
+     - both
+     - own checks, flat timing, drop maps, workload power in the same make
+     - +3.1 flat
+     - 0
+     - +6.1 flat
+     -
+     -
+     - scan +4.3%, hold cells 6.3% and 10.0%; summed drop 1.609% VDD, 1.636% VSS; idle 7.7%, two ports 59.94% of 64.32 mW; stage attribution's bad input failed
+     - README, r19
+   * - R7
+     - a289a65
+     - partition
+     - release run (signoff run --release) from the same checkout
+     -
+     -
+     -
+     -
+     -
+     - PASS, 29 checks, 37 minutes beside the make
+     - README, r19
+   * - R8
+     - a289a65
+     - top
+     - release run (signoff run --release) from the same checkout
+     -
+     -
+     -
+     -
+     -
+     - PASS, 30 checks, levels and record included, 131 minutes beside the make and a DRC seed
+     - README, r19
+   * - V13
+     - a289a65 on P15 and T23
+     - both
+     - views, views-check-selftest, views-check in the same checkout
+     -
+     -
+     -
+     -
+     -
+     - all pass, as V12; 6 bad inputs fail; 5 minutes
+     - doc/views.rst
+   * - D6
+     - a289a65 on L17
+     - top
+     - sign-off DRC, further seeds, each in a folder of its own
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - seed 1, 266 windows; with T23's draw 366 of 1,330; no marker beyond the stock rules
+     - r19, runs/drc
+   * - C20
+     - a289a65
+     - both
+     - CI from a clean checkout
+     -
+     -
+     -
+     -
+     -
+     - 17 steps passed, 23 minutes beside R8 and a DRC seed
+     - this table
 
 Runs T1 to T6 were made from the working tree on top of the commit named, with the change that the record
 describes and that was committed next. T1 used the 70.2 um spine and 20 um east column, T2 as well, T3 onwards the
@@ -1497,3 +1607,10 @@ ran (R6 once P14 had passed), and V12 built and checked its views after it. D4 r
 sign-off DRC on the working build, whose layout equals T22's, and D5 further seeds of the partition's on the layout of P14,
 stopping each screened seed once its windows were cut unless it drew a window that no run had drawn. C18 is the CI run of commit 9236101, which adds the records of release 1.2, and C19 that of commit 403d5b4, which adds
 the DRC draws.
+
+L16 built both levels from commit 385468c (the flow of release 1.2) in the working build, and its top's cell classes
+were counted with the netlists of the stages that repair hold; L17 rebuilt the top there with commit 477be0d, which
+frees the kit's delay cells in the top's ECO stage. P15 and T23 are one ``make signoff`` on a clean checkout of
+commit a289a65, release 1.3, whose own checks K9, flat timing F8, drop maps I10 and workload power W11 ran in the
+same make; R7 and R8 are the release runs of both levels on the same checkout, and V13 built and checked its views
+after it. D6 ran further seeds of the top's sign-off DRC on the working build, whose layout equals T23's. W11B broke W11 down by class and unit against release 1.2 (``make power-breakdown``). C20 is the CI run of commit a289a65.

@@ -36,7 +36,7 @@ hydrus_bsr,bench_partial_start_ns,417
 hydrus_bsr,bench_read_beats_per_kcycle,1000
 hydrus_bsr,bench_read_pipeline_cycles,19
 hydrus_bsr,bench_write_beats_per_kcycle,1000
-hydrus_bsr,cell_area_um2,8943.36
+hydrus_bsr,cell_area_um2,8933.2
 hydrus_bsr,core_area_um2,126562
 hydrus_bsr,die_area_um2,128105
 hydrus_bsr,excepted_endpoints,424
@@ -44,8 +44,8 @@ hydrus_bsr,exceptions,14
 hydrus_bsr,hold_slack_ns,0.010148
 hydrus_bsr,max_delays_ns,10.943
 hydrus_bsr,period_ns,0.943
-hydrus_bsr,power_mw,240.596
+hydrus_bsr,power_mw,240.573
 hydrus_bsr,setup_slack_ns,0.018193
 hydrus_bsr,synth_cells,35179
 hydrus_bsr,timed_endpoints,63398
-hydrus_bsr,wire_length_um,999945
+hydrus_bsr,wire_length_um,999931

@@ -106,8 +106,8 @@ POWER_RUN ?=
 power_sim_version = $(shell $(SIM) --version)
 
 # power by class of an earlier release for the before-and-after tables, none with POWER_BEFORE empty
-POWER_BEFORE ?= runs/power/classes_1.1.txt
-POWER_BEFORE_NAME ?= 1.1
+POWER_BEFORE ?= runs/power/classes_1.2.txt
+POWER_BEFORE_NAME ?= 1.2
 power_before = $(if $(strip $(1)),--before '$(strip $(1))' --before-name '$(POWER_BEFORE_NAME)')
 
 # $(call power_report,POWER FOLDER,OUT,RUN NAME[,BEFORE FILE])

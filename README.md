@@ -12,64 +12,74 @@ hand-off to chip integration in `doc/integration.rst` and `doc/views.rst`.
 
 ## Targets
 
-Release 1.2 (commit `3f5b424`, below) is the signed-off release: the top gates its crossbar and exclusive monitor by
-their own activity (doc/spec.rst, Crossbar and monitor clock gates; record r17), beside the partition of release
-1.1. The table gives its figures, from one clean checkout of `3f5b424`: the whole sign-off runs P14 (partition) and
-T22 (top) of `make signoff`, the project's checks K8, F7, I9 and W10 of the same make, and the release runs R5 and
-R6 (record r18). Release 1.1's figures stand in the last column where they changed.
+Release 1.3 (commit `a289a65`, below) is the signed-off release: the layout of release 1.2 built again with the
+kit's delay cells allowed in the top's last timing repair, as in every other stage that repairs hold (record r19).
+The table gives its figures, from one clean checkout of `a289a65`: the whole sign-off runs P15 (partition) and T23
+(top) of `make signoff`, the project's checks K9, F8, I10 and W11 of the same make, and the release runs R7 and R8.
+Release 1.2's figures stand in the last column.
 
-| Target | Limit | Release 1.2 | Margin | Run, commit | Release 1.1 |
+| Target | Limit | Release 1.3 | Margin | Run, commit | Release 1.2 |
 |---|---|---|---|---|---|
-| Clock, partition (routed, setup at SS, hold at FF) | 943 ps | +40.0 ps, TNS 0; hold +6.1 ps | 40.0 ps, 6.1 ps | P14, 3f5b424 | same layout (P12) |
-| Clock, top (routed, setup at SS, hold at FF) | 943 ps | +18.2 ps, TNS 0; hold +10.1 ps | 18.2 ps, 10.1 ps | T22, 3f5b424 | +19.2 ps, +9.0 ps (T18) |
-| Flat timing, both levels | 943 ps | +0.8 ps setup at SS, +6.1 ps hold at FF | 0.8 ps, 6.1 ps | F7, 3f5b424 | +21.0 ps, +6.1 ps (F5) |
-| Top registers' mean clock latency at SS (own budget) | 435 ps | 454.9 ps | missed by 19.9 ps | F7, 3f5b424 | 386.6 ps (F5) |
-| Partitions' registers against the top's mean at SS (own budget) | 15 ps | +19.3 ps (mean, flat) | missed by 4.3 ps | F7, 3f5b424 | +6.5 ps (F5) |
-| Delay cells in front of the partitions' clock pins | none (the specification's clock structure) | 20 (3 or 4 a partition) | missed | K8, 3f5b424 | 0 (T18) |
-| Read and write throughput, one port | 1000 beats per 1000 cycles | 1000 and 1000 | 0 | T22 bench, 3f5b424 | same |
-| Partition cells (synthesis) | 23,000 estimate, size check 69,000 | 25,246 | | P14 | same |
-| Top own cells (synthesis) | 16,000 estimate (35,500 corrected, doc/spec.rst), size check 48,000 | 35,179 | 12,821 to the size check | T22, 3f5b424 | 35,521 |
-| Partition die | at most 12,350 um2 | 12,349.8 um2 | 0.2 um2 | P14 | same |
-| Top die | at most 128,106 um2 | 128,105.4 um2 | 0.6 um2 | T22 | same |
-| Channels between partitions | at most 10 um | 9.774 um | 0.226 um | K8 | same |
-| SLVT share | at most 32% of instances | 0% | 32 points | K8 | same |
-| Scan chains, longest against the mean | at most +10% | +4.3% (2,227 against 2,135) | 5.7 points | K8 | +4.4% |
-| Static drop, partition, full load | 0.4% | 0.287% | 0.113 points | P14 | same |
-| Static drop, top, full load | 2.0% | 1.349% | 0.651 points | T22, 3f5b424 | 1.352% (T18) |
-| Static drop, summed over both levels | 2.4% | 1.609% VDD, 1.636% VSS | 0.764 points | I9, 3f5b424 | 1.611%, 1.638% (I8) |
-| DRC, sign-off deck, windows of 10 um checked | no marker beyond a stock block's | none in the 691 of 1,330 windows drawn on this layout (partition: all 130); router 0 violations | 639 top windows not drawn on this layout | T22, D4, D5 | none (T18, D1, D2) |
-| Idle standard-cell power | 15% of full load | 7.7% (4.93 of 64.34 mW) | 7.3 points | W10, 3f5b424 | 14.9% (W5) |
-| Two-port standard-cell power | 60% of full load | 59.96% (38.58 of 64.34 mW) | 0.04 points | W10, 3f5b424 | 58.8% (W5) |
-| SRAM enables in idle cycles | none | none | | W10 | none |
-| Coverage, lines and branches | 90% | 99.7% and 98.9% top | 9.7 and 8.9 points | T22, 3f5b424 | same (T18) |
-| Mutants caught | 85% of all, 70% in control | top 29 of 30, 18 of 20 in control (one more proved equivalent) | 11.7 and 20 points | T22, 3f5b424 | top 29 of 30, 19 of 20 (T18) |
-| Hold cells (own aim) | under 5% of placed cells | 6.3% partition, 10.0% top | missed | K8, 3f5b424 | 6.3%, 7.1% (K6) |
-| Idle power (own aim of this pass) | 12% of full load | 7.7% | 4.3 points | W10 | |
-| Two-port power (own aim of this pass) | 55% of full load | 59.96% | missed by 4.96 points | W10, records r17, r18 | |
+| Clock, partition (routed, setup at SS, hold at FF) | 943 ps | +40.0 ps, TNS 0; hold +6.1 ps | 40.0 ps, 6.1 ps | P15, a289a65 | same (P14) |
+| Clock, top (routed, setup at SS, hold at FF) | 943 ps | +18.2 ps, TNS 0; hold +10.1 ps | 18.2 ps, 10.1 ps | T23, a289a65 | same (T22) |
+| Flat timing, both levels | 943 ps | +3.1 ps setup at SS, +6.1 ps hold at FF | 3.1 ps, 6.1 ps | F8, a289a65 | +0.8 ps, +6.1 ps (F7) |
+| Top registers' mean clock latency at SS (own budget) | 435 ps | 454.9 ps | missed by 19.9 ps | F8, a289a65 | same (F7) |
+| Partitions' registers against the top's mean at SS (own budget) | 15 ps | +19.3 ps (mean, flat) | missed by 4.3 ps | F8, a289a65 | same (F7) |
+| Delay cells in front of the partitions' clock pins | none (the specification's clock structure) | 20 (3 or 4 a partition) | missed | K9, a289a65 | same (K8) |
+| Read and write throughput, one port | 1000 beats per 1000 cycles | 1000 and 1000 | 0 | T23 bench, a289a65 | same |
+| Partition cells (synthesis) | 23,000 estimate, size check 69,000 | 25,246 | | P15 | same |
+| Top own cells (synthesis) | 16,000 estimate (35,500 corrected, doc/spec.rst), size check 48,000 | 35,179 | 12,821 to the size check | T23, a289a65 | same |
+| Partition die | at most 12,350 um2 | 12,349.8 um2 | 0.2 um2 | P15 | same |
+| Top die | at most 128,106 um2 | 128,105.4 um2 | 0.6 um2 | T23 | same |
+| Channels between partitions | at most 10 um | 9.774 um | 0.226 um | K9 | same |
+| SLVT share | at most 32% of instances | 0% | 32 points | K9 | same |
+| Scan chains, longest against the mean | at most +10% | +4.3% (2,227 against 2,135) | 5.7 points | K9 | same |
+| Static drop, partition, full load | 0.4% | 0.287% | 0.113 points | P15 | same |
+| Static drop, top, full load | 2.0% | 1.349% | 0.651 points | T23, a289a65 | same (T22) |
+| Static drop, summed over both levels | 2.4% | 1.609% VDD, 1.636% VSS | 0.764 points | I10, a289a65 | same (I9) |
+| DRC, sign-off deck, windows of 10 um checked | no marker beyond a stock block's | none in the 366 of 1,330 top windows drawn on this layout (partition: all 130, on P14's layout, whose flow P15 repeats); router 0 violations | 964 top windows not drawn on this layout | T23, D6, D5 | none in 691 top windows (T22, D4) |
+| Idle standard-cell power | 15% of full load | 7.7% (4.93 of 64.32 mW) | 7.3 points | W11, a289a65 | 7.7% (4.93 of 64.34 mW, W10) |
+| Two-port standard-cell power | 60% of full load | 59.94% (38.56 of 64.32 mW) | 0.06 points | W11, a289a65 | 59.96% (W10) |
+| SRAM enables in idle cycles | none | none | | W11 | none |
+| Coverage, lines and branches | 90% | 99.7% and 98.9% top | 9.7 and 8.9 points | T23, a289a65 | same (T22) |
+| Mutants caught | 85% of all, 70% in control | top 29 of 30, 18 of 20 in control (one more proved equivalent) | 11.7 and 20 points | T23, a289a65 | same (T22) |
+| Hold cells (own aim) | under 5% of placed cells | 6.3% partition, 10.0% top (6,159 of the top's 6,200 are delay cells) | missed | K9, a289a65 | 6.3%, 10.0% (5,729 delay cells, K8 and L16) |
+| Idle power (own aim of this pass) | 12% of full load | 7.7% | 4.3 points | W11 | |
+| Two-port power (own aim of this pass) | 55% of full load | 59.94% | missed by 4.94 points | W11, records r17, r18 | |
 
-The power reports of the three workloads are in runs/power/ (power_summary.rst, with a table against release 1.1;
-power_breakdown.rst by class and unit), the drop maps in runs/ir/ (release 1.1's; I9's figures differ by 0.002
-points), the DRC window tables in runs/drc/, and the run records in runs/ (runs.rst has the table of every run).
-CI runs C18 of commit `9236101` (the release records) and C19 of commit `403d5b4` (the DRC draws) passed 17 steps,
-0 failed, from clean checkouts with an empty HOME (C19 in 17 minutes); later commits change only documents.
+The power reports of the three workloads are in runs/power/ (power_summary.rst, W11 with a table against release
+1.2; power_breakdown.rst, W11 by class and unit against release 1.2), the drop maps in runs/ir/ (release 1.1's; I10's
+figures differ by 0.002 points), the DRC window tables in runs/drc/, and the run records in runs/ (runs.rst has the
+table of every run).
+CI run C20 of commit `a289a65` passed 17 steps, 0 failed, from a clean checkout with an empty HOME (23 minutes
+beside the release runs); later commits change documents, records and the defaults of scripts/drc.mk (the top's
+seeds on this layout) and scripts/power.mk (release 1.2 as the power reports' reference).
 
-## Release 1.2
+## Release 1.3
 
-Release 1.2 is commit `3f5b424` (tag `v1.2`). From one clean checkout of it, with the locked limits beside it and
-an empty build folder (record r18):
+Release 1.3 is commit `a289a65` (tag `v1.3`). From one clean checkout of it, with the locked limits beside it and
+an empty build folder (record r19):
 
-- `make signoff` gave SIGNOFF PASS for both levels (P14, 28 checks, and T22, 29 checks) and every project check
-  passed (K8, F7, I9, W10), in 85 minutes after the layouts, which took 4. Its layouts equal those of the working
-  build (L15, P12) byte for byte. It rewrote one figure of runs/signoff.csv: the top's power, 241.04 mW in T21,
-  whose partitions' power had come from the partition's earlier run P12, is 240.60 mW in T22.
-- `signoff run --release` gave SIGNOFF PASS for the partition (run R5, 29 checks, 20 minutes) and the top (run R6, 30 checks, the partition's level and the record among them, 98 minutes).
-- `make views`, `make views-check-selftest` and `make views-check` passed at both levels (run V12): every model arc within 1.30 ps of flat timing at every port, in both modes at SS, TT and FF, and each of the six bad inputs failed as it must.
+- `make signoff` gave SIGNOFF PASS for both levels (P15, 28 checks, and T23, 29 checks) and every project check
+  passed (K9, F8, I10, W11), in 128 minutes with the layouts, whose final DEFs equal the working build's (L17). It
+  rewrote three figures of runs/signoff.csv (the top's cell area, power and wire length).
+- `signoff run --release` gave SIGNOFF PASS for the partition (run R7, 29 checks, 37 minutes) and the top (run R8,
+  30 checks, the partition's level and the record among them, 131 minutes beside the make and a DRC seed).
+- `make views`, `make views-check-selftest` and `make views-check` passed at both levels (run V13): every model arc
+  within 1.30 ps of flat timing at every port, in both modes at SS, TT and FF, and each of the six bad inputs failed
+  as it must.
 
-The aims of this pass that release 1.2 misses stay listed with their best figures and what limits them (record
-r18): the two-port share of 55% (59.96%, floor about 55.7%), top setup of +19.2 ps (+18.2 ps) and flat setup of
-+21.0 ps (+0.8 ps).
+Against release 1.2 the top's hold cells are delay cells but 41 (5,729 before), its cells 10.2 um2 smaller, flat
+setup +3.1 ps (+0.8 ps) and the two-port share 59.94% (59.96%); sign-off's slacks and the hold cells' share (10.0%)
+are unchanged (record r19).
 
-## Release 1.1 and 1.0
+## Release 1.2, 1.1 and 1.0
+
+Release 1.2 was commit `3f5b424` (tag `v1.2`), the layout of release 1.1's partition with the top's crossbar and
+exclusive monitor gated by their own activity (record r17). From a clean checkout of it, `make signoff` gave SIGNOFF
+PASS for both levels (P14, T22) with every project check passing (K8, F7, I9, W10), `signoff run --release` passed
+both levels (R5, R6) and the views passed their checks (V12) (record r18). Its figures: top setup +18.2 ps and hold
++10.1 ps, flat +0.8 and +6.1 ps, idle 7.7% and two ports 59.96% of 64.34 mW; the rest as in release 1.3.
 
 Release 1.1 was commit `dfef583` (tag `v1.1`). From a clean checkout of it, `make signoff` gave SIGNOFF PASS for both
 levels (P12, 28 checks, and T18, 29 checks) with every project check passing (K6, F5, I8, W5), `signoff run
@@ -80,7 +90,7 @@ and 1.352% (summed 1.611% and 1.638% of 2.4%), idle 14.9% and two ports 58.8% of
 
 ## Status
 
-Done in this pass (power recovery, releases 1.1 to 1.2):
+Done in this pass (power recovery, releases 1.1 to 1.3):
 
 - Where the idle power went, by class and unit at both levels (`make power-breakdown`, record r17): in release 1.1
   64% of the top's idle power clocked the 1,718 synthesis clock gates, and 90% of a partition's idle power lay
@@ -97,27 +107,36 @@ Done in this pass (power recovery, releases 1.1 to 1.2):
 - CI installs only what it uses.
 - Every window of the partition has been through the sign-off DRC (run D5, screened seeds), and the window tables
   count a draw only where its run's drc check passed.
-- The integration manual gives the figures of release 1.2's views (V12).
+- Every stage of either level that repairs hold may use the kit's delay cells; the top's ECO stage had barred them
+  (record r19). The cell classes count the hold cells by cell and by the stage that added them
+  (`make cell-classes-top CHECK_STAGE=final`), with a bad input that must fail.
+- The documents state the acceptance bound of a port (38 reads and 68 writes unanswered), the channel readies after
+  `noc_rst_n`, CTRL after `presetn`, the bytes that a write clears in the monitor, splitting whatever AxCACHE, the
+  `pclk` period of 10 to 14 ns and the bounds of the asynchronous inputs as the design has them.
+- The integration manual gives the figures of release 1.3's views (V13).
 
 Open:
 
-- The two-port power keeps 0.04 points to its 60% budget (59.96%, W10), against 1.2 points in release 1.1, and the
+- The two-port power keeps 0.06 points to its 60% budget (59.94%, W11), against 1.2 points in release 1.1, and the
   55% aim is missed: the floor with the present channel logic is about 55.7% (record r17). Two earlier layouts of
   this pass broke the budget (60.2% and 60.6%).
-- Top setup at sign-off is 1.0 ps short of release 1.1's (+18.2 against +19.2 ps), and flat setup fell from +21.0 to
-  +0.8 ps, at a partition output (`s3_axi_rdata[4]`) behind three hold cells. Run X3 (stronger slice gates) gave
+- Top setup at sign-off is 1.0 ps short of release 1.1's (+18.2 against +19.2 ps), and flat setup is +3.1 ps
+  against release 1.1's +21.0 ps, at a partition output (`s3_axi_rdata[122]`). Run X3 (stronger slice gates) gave
   +6.3 ps flat but +4.9 ps at sign-off and was not taken (record r18).
 - Sign-off times an output delay with a reference pin against that register's late arrival for setup, the
-  optimistic side of the derate: at `s3_axi_rdata[4]` it reads +58.8 ps where the flow's timer reads -2.5 ps on the
-  same netlist with the partition's model and flat timing +0.8 ps (record r18). signoff/pending lists it as a row
-  whose reason starts with 'tool:', and flat timing stands in for the outputs' setup.
+  optimistic side of the derate: at `s3_axi_rdata[122]` it reads +58.2 ps in T23 where flat timing reads +3.1 ps
+  (record r19; in T21 +58.8 ps at `s3_axi_rdata[4]` against -2.5 ps from the flow's timer on the same netlist with
+  the partition's model, record r18). signoff/pending lists it as a row whose reason starts with 'tool:', and flat
+  timing stands in for the outputs' setup.
 - The top's registers arrive at 454.9 ps at SS (own budget 435 ps), the partitions 19.3 ps after them (budget 15 ps),
-  with 20 delay cells in front of the partitions, and hold cells are 10.0% of the top's placed cells.
+  with 20 delay cells in front of the partitions, and hold cells are 10.0% of the top's placed cells, delay cells
+  all but 41.
 - A partition with one clock gate per AXI skid entry (run X2) would halve its idle power, but was built by rewriting
   the netlist and waits for gates in the RTL; it would add about 0.3 points of two-port margin.
-- The top's DRC draws on the new layout (T22's and six further seeds, run D4) reached 691 of its 1,330 windows; 639
-  were never drawn (record r18, runs/drc/). The partition's 130 windows have all been drawn (run D5).
-- Three mutants survive the locked bench in T22 (15, 96, 109), the first two without changing anything at the ports
+- The top's DRC draws on release 1.3's layout (T23's and the further seeds of run D6) reached 366 of its 1,330
+  windows; 964 were not drawn on it (record r19, runs/drc/). On release 1.2's layout 691 had been drawn (D4). The
+  partition's 130 windows have all been drawn (run D5).
+- Three mutants survive the locked bench in T23 (15, 96, 109), the first two without changing anything at the ports
   (below). 109 writes the B merge's page flags in every cycle; they feed only the partition's write error flag, so
   only two write bursts outstanding together on port 1, one crossing a page and one not, with the error count read,
   would show it.
@@ -139,7 +158,7 @@ Known weaknesses:
   registers was not caught by it, and no proof covers them (doc/testplan.rst). The channel and port gates rest on
   the review and the locked bench alone.
 - In release 1.1 three mutants survived without changing anything at the ports under inputs that the specification
-  allows, and two of them survive T21's and T22's draws too: the
+  allows, and two of them survive T21's, T22's and T23's draws too: the
   reset of the register block's `err_q` (the partitions' error flags are 0 by the second of the 16 reset cycles),
   `last_drain` (the read that waits through a drain is taken at the edge that ends the drain's one-cycle wake, as
   `check_drain_end_wake` shows, so only clock power changes) and, in release 1.1's draw, the credit term of the AW queue's
@@ -170,7 +189,7 @@ Known weaknesses:
 | `make checks checks-selftest` | the project's own checks, and the bad inputs that each must fail |
 | `make views views-check views-check-selftest` | the integration views of both levels from the final layouts and the sign-off runs' parasitics (doc/views.rst, after `make signoff`), their checks, and the bad inputs that each check must fail |
 | `make drc-seeds drc-windows drc-windows-selftest` | the sign-off DRC with the further seeds of scripts/drc.mk, the tables in runs/drc/ of the windows that each run drew, and the bad input that the table must refuse |
-| `make power-reports POWER_RUN=NAME` | the reports of the three workloads in runs/power/, from the activity of `make power`, beside release 1.1's power by class |
+| `make power-reports POWER_RUN=NAME` | the reports of the three workloads in runs/power/, from the activity of `make power`, beside release 1.2's power by class |
 | `make power-breakdown POWER_RUN=NAME` | the power of the three workloads by class and unit at both levels (runs/power/power_breakdown.rst) |
 | `make excl-mon-gate excl-mon-gate-selftest` | the gated exclusive monitor against an ungated copy, cycle by cycle, and the bad inputs it must fail |
 | `make model` | the protocol models (outside CI) |
