@@ -153,7 +153,7 @@ DRC on the new layout
 
 The ECO stage rewired the nets of the cells that it changed, so the top's window table (runs/drc/) counts only the
 draws on this layout: T23's (266 windows) and the further seeds of run D6, each passing the drc check with no
-marker beyond the rules that stock blocks break. With seeds 1 and 2 they reach 446 of the 1,330 windows. The partition's
+marker beyond the rules that stock blocks break. With seeds 1, 2, 4 and 13 they reach 586 of the 1,330 windows. The partition's
 130 windows were all drawn on P14's layout (run D5), whose flow P15 repeats with the same figures.
 
 The sign-off command's output timing with a reference pin (signoff/pending, row ``project:tool:output-reference``)

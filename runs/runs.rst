@@ -1516,7 +1516,7 @@ Synthesis runs give cells instead.
      - 
      - 
      - 0
-     - seeds 1 and 2, 266 windows each; with T23's draw 446 of 1,330; no marker beyond the stock rules
+     - seeds 1, 2, 4 and 13, 266 windows each; with T23's draw 586 of 1,330; no marker beyond the stock rules
      - r19, runs/drc
    * - C20
      - a289a65

@@ -1,6 +1,6 @@
 # further draws of the sign-off DRC windows, beside those of make signoff
 DRC_SEEDS_hbsr_port ?= $(shell seq 1 53) $(shell seq 55 60) 200 204 216 229 255 308
-DRC_SEEDS_hydrus_bsr ?= 1 2
+DRC_SEEDS_hydrus_bsr ?= 1 2 4 13
 DRC_JOBS ?= 4
 DRC_DIR = $(BUILD)/signoff/drc
 DRC_LEVELS = hbsr_port hydrus_bsr

@@ -37,7 +37,7 @@ Release 1.2's figures stand in the last column.
 | Static drop, partition, full load | 0.4% | 0.287% | 0.113 points | P15 | same |
 | Static drop, top, full load | 2.0% | 1.349% | 0.651 points | T23, a289a65 | same (T22) |
 | Static drop, summed over both levels | 2.4% | 1.609% VDD, 1.636% VSS | 0.764 points | I10, a289a65 | same (I9) |
-| DRC, sign-off deck, windows of 10 um checked | no marker beyond a stock block's | none in the 446 of 1,330 top windows drawn on this layout (partition: all 130, on P14's layout, whose flow P15 repeats); router 0 violations | 884 top windows not drawn on this layout | T23, D6, D5 | none in 691 top windows (T22, D4) |
+| DRC, sign-off deck, windows of 10 um checked | no marker beyond a stock block's | none in the 586 of 1,330 top windows drawn on this layout (partition: all 130, on P14's layout, whose flow P15 repeats); router 0 violations | 744 top windows not drawn on this layout | T23, D6, D5 | none in 691 top windows (T22, D4) |
 | Idle standard-cell power | 15% of full load | 7.7% (4.93 of 64.32 mW) | 7.3 points | W11, a289a65 | 7.7% (4.93 of 64.34 mW, W10) |
 | Two-port standard-cell power | 60% of full load | 59.94% (38.56 of 64.32 mW) | 0.06 points | W11, a289a65 | 59.96% (W10) |
 | SRAM enables in idle cycles | none | none | | W11 | none |
@@ -133,8 +133,8 @@ Open:
   all but 41.
 - A partition with one clock gate per AXI skid entry (run X2) would halve its idle power, but was built by rewriting
   the netlist and waits for gates in the RTL; it would add about 0.3 points of two-port margin.
-- The top's DRC draws on release 1.3's layout (T23's and the further seeds of run D6) reached 446 of its 1,330
-  windows; 884 were not drawn on it (record r19, runs/drc/). On release 1.2's layout 691 had been drawn (D4). The
+- The top's DRC draws on release 1.3's layout (T23's and the further seeds of run D6) reached 586 of its 1,330
+  windows; 744 were not drawn on it (record r19, runs/drc/). On release 1.2's layout 691 had been drawn (D4). The
   partition's 130 windows have all been drawn (run D5).
 - Three mutants survive the locked bench in T23 (15, 96, 109), the first two without changing anything at the ports
   (below). 109 writes the B merge's page flags in every cycle; they feed only the partition's write error flag, so
